@@ -1,0 +1,425 @@
+// Precoder coefficient engine computing I + A + A^2 for each tone of the channel matrix stream.
+module malatya_vpc #(
+  parameter int LANES = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // INPUT LINK
+  input  logic        in_valid,
+  input  logic        in_first,
+  input  logic        in_cfg,
+  input  logic [31:0] in_data,
+  input  logic [10:0] in_group,
+  output logic        in_ready,
+
+  // OUTPUT LINK
+  output logic        out_valid,
+  output logic        out_first,
+  output logic        out_last,
+  output logic [31:0] out_data,
+  output logic [10:0] out_group,
+  input  logic        out_ready,
+  output logic        cfg_err,
+
+  // SCAN
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out,
+
+  // SRAM BIST
+  input  logic        bist_en,
+  input  logic [3:0]  bist_sel,
+  input  logic [8:0]  bist_addr,
+  input  logic [31:0] bist_wdata,
+  input  logic        bist_we,
+  input  logic        bist_re,
+  output logic [31:0] bist_rdata
+);
+
+  localparam int PASS_BITS = (LANES == 8) ? 1 : 2;
+
+  logic rst_sync_n;
+  logic run;
+
+  // RESET AND STALL
+  vpc_reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_sync_n)
+  );
+
+  vpc_stall u_stall (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .out_ready (out_ready),
+    .run       (run)
+  );
+
+  // INPUT LINK AND CONFIGURATION
+  logic        beat_valid;
+  logic        beat_cfg;
+  logic        beat_first;
+  logic [3:0]  beat_row;
+  logic [3:0]  beat_col;
+  logic        beat_odd;
+  logic [10:0] beat_group;
+  logic [31:0] beat_data;
+  logic        beat_take;
+  logic [15:0] set_mask;
+  logic [15:0] set_floor;
+
+  vpc_in_link u_in_link (
+    .clk        (clk),
+    .rst_n      (rst_sync_n),
+    .run        (run),
+    .test_mode  (test_mode),
+    .bist_en    (bist_en),
+    .in_valid   (in_valid),
+    .in_first   (in_first),
+    .in_cfg     (in_cfg),
+    .in_data    (in_data),
+    .in_group   (in_group),
+    .in_ready   (in_ready),
+    .beat_valid (beat_valid),
+    .beat_cfg   (beat_cfg),
+    .beat_first (beat_first),
+    .beat_row   (beat_row),
+    .beat_col   (beat_col),
+    .beat_odd   (beat_odd),
+    .beat_group (beat_group),
+    .beat_data  (beat_data),
+    .beat_take  (beat_take)
+  );
+
+  vpc_cfg u_cfg (
+    .clk        (clk),
+    .rst_n      (rst_sync_n),
+    .run        (run),
+    .test_mode  (test_mode),
+    .beat_valid (beat_valid),
+    .beat_cfg   (beat_cfg),
+    .beat_first (beat_first),
+    .beat_take  (beat_take),
+    .beat_data  (beat_data),
+    .set_mask   (set_mask),
+    .set_floor  (set_floor),
+    .cfg_err    (cfg_err)
+  );
+
+  // RECIPROCAL AND NORMALIZER
+  logic        recip_start;
+  logic        recip_tag;
+  logic        recip_kill;
+  logic        recip_kill_tag;
+  logic        recip_done;
+  logic        recip_done_tag;
+  logic [17:0] recip_cr;
+  logic [17:0] recip_ci;
+  logic [4:0]  recip_p;
+  logic [1:0]  slot_busy;
+  logic        wr_en;
+  logic        wr_slot;
+  logic [3:0]  wr_row;
+  logic [3:0]  wr_col;
+  logic [31:0] wr_data;
+  logic        tone_done;
+  logic        tone_slot;
+  logic        tone_odd;
+  logic [10:0] tone_group;
+
+  vpc_recip u_recip (
+    .clk         (clk),
+    .rst_n       (rst_sync_n),
+    .run         (run),
+    .test_mode   (test_mode),
+    .start       (recip_start),
+    .start_tag   (recip_tag),
+    .start_diag  (beat_data),
+    .start_floor (set_floor),
+    .kill        (recip_kill),
+    .kill_tag    (recip_kill_tag),
+    .done        (recip_done),
+    .done_tag    (recip_done_tag),
+    .done_cr     (recip_cr),
+    .done_ci     (recip_ci),
+    .done_p      (recip_p)
+  );
+
+  vpc_norm u_norm (
+    .clk            (clk),
+    .rst_n          (rst_sync_n),
+    .run            (run),
+    .test_mode      (test_mode),
+    .beat_valid     (beat_valid),
+    .beat_cfg       (beat_cfg),
+    .beat_row       (beat_row),
+    .beat_col       (beat_col),
+    .beat_odd       (beat_odd),
+    .beat_group     (beat_group),
+    .beat_data      (beat_data),
+    .beat_take      (beat_take),
+    .set_mask       (set_mask),
+    .recip_start    (recip_start),
+    .recip_tag      (recip_tag),
+    .recip_kill     (recip_kill),
+    .recip_kill_tag (recip_kill_tag),
+    .recip_done     (recip_done),
+    .recip_done_tag (recip_done_tag),
+    .recip_cr       (recip_cr),
+    .recip_ci       (recip_ci),
+    .recip_p        (recip_p),
+    .slot_busy      (slot_busy),
+    .wr_en          (wr_en),
+    .wr_slot        (wr_slot),
+    .wr_row         (wr_row),
+    .wr_col         (wr_col),
+    .wr_data        (wr_data),
+    .tone_done      (tone_done),
+    .tone_slot      (tone_slot),
+    .tone_odd       (tone_odd),
+    .tone_group     (tone_group)
+  );
+
+  // BIST CONTROL
+  logic [LANES-1:0]       bist_lane_sel;
+  logic                   bist_row_sel;
+  logic [1:0]             bist_shadow_sel;
+  logic                   bist_macro_we;
+  logic                   bist_macro_re;
+  logic [8:0]             bist_macro_addr;
+  logic [31:0]            bist_macro_wdata;
+  logic [LANES-1:0][31:0] bist_lane_rdata;
+  logic [31:0]            bist_row_rdata;
+  logic [31:0]            bist_shadow_rdata_0;
+  logic [31:0]            bist_shadow_rdata_1;
+
+  vpc_bist #(
+    .LANES (LANES)
+  ) u_bist (
+    .clk            (clk),
+    .rst_n          (rst_sync_n),
+    .test_mode      (test_mode),
+    .bist_en        (bist_en),
+    .bist_sel       (bist_sel),
+    .bist_addr      (bist_addr),
+    .bist_wdata     (bist_wdata),
+    .bist_we        (bist_we),
+    .bist_re        (bist_re),
+    .bist_rdata     (bist_rdata),
+    .lane_sel       (bist_lane_sel),
+    .row_sel        (bist_row_sel),
+    .shadow_sel     (bist_shadow_sel),
+    .macro_we       (bist_macro_we),
+    .macro_re       (bist_macro_re),
+    .macro_addr     (bist_macro_addr),
+    .macro_wdata    (bist_macro_wdata),
+    .lane_rdata     (bist_lane_rdata),
+    .row_rdata      (bist_row_rdata),
+    .shadow_rdata_0 (bist_shadow_rdata_0),
+    .shadow_rdata_1 (bist_shadow_rdata_1)
+  );
+
+  // ROW BANK
+  logic        row_rd_en;
+  logic [8:0]  row_rd_addr;
+  logic [31:0] row_rd_data;
+
+  vpc_sram_bank u_row_bank (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .a_en       (wr_en),
+    .a_addr     ({wr_slot, wr_row, wr_col}),
+    .a_wdata    (wr_data),
+    .b_en       (row_rd_en),
+    .b_addr     (row_rd_addr),
+    .b_rdata    (row_rd_data),
+    .bist_sel   (bist_row_sel),
+    .bist_we    (bist_macro_we),
+    .bist_re    (bist_macro_re),
+    .bist_addr  (bist_macro_addr),
+    .bist_wdata (bist_macro_wdata),
+    .bist_rdata (bist_row_rdata)
+  );
+
+  // PRODUCT ARRAY
+  logic [1:0]  sh_busy;
+  logic        lane_rd_valid;
+  logic [7:0]  lane_rd_addr;
+  logic        bc_valid;
+  logic        bc_first;
+  logic        bc_last;
+  logic        bc_capture;
+  logic [31:0] bc_data;
+  logic        step_valid;
+  logic [3:0]  step_row;
+  logic [1:0]  step_pass;
+  logic        step_odd;
+  logic        step_bank;
+  logic [10:0] step_group;
+  logic        step_tone_last;
+
+  vpc_array #(
+    .LANES (LANES)
+  ) u_array (
+    .clk            (clk),
+    .rst_n          (rst_sync_n),
+    .run            (run),
+    .test_mode      (test_mode),
+    .tone_done      (tone_done),
+    .tone_slot      (tone_slot),
+    .tone_odd       (tone_odd),
+    .tone_group     (tone_group),
+    .slot_busy      (slot_busy),
+    .sh_busy        (sh_busy),
+    .row_rd_en      (row_rd_en),
+    .row_rd_addr    (row_rd_addr),
+    .row_rd_data    (row_rd_data),
+    .lane_rd_valid  (lane_rd_valid),
+    .lane_rd_addr   (lane_rd_addr),
+    .bc_valid       (bc_valid),
+    .bc_first       (bc_first),
+    .bc_last        (bc_last),
+    .bc_capture     (bc_capture),
+    .bc_data        (bc_data),
+    .step_valid     (step_valid),
+    .step_row       (step_row),
+    .step_pass      (step_pass),
+    .step_odd       (step_odd),
+    .step_bank      (step_bank),
+    .step_group     (step_group),
+    .step_tone_last (step_tone_last)
+  );
+
+  // LANE WRITE MAPPING
+  // Entry a(i,j) goes to lane j % LANES at address {slot, j / LANES, i}.
+  logic [PASS_BITS-1:0]   lane_wr_pass;
+  logic [7:0]             lane_wr_addr;
+  logic [LANES-1:0][36:0] lane_res_re;
+  logic [LANES-1:0][36:0] lane_res_im;
+  logic [LANES-1:0][31:0] lane_res_aij;
+
+  assign lane_wr_pass = PASS_BITS'(wr_col / 4'(LANES));
+  assign lane_wr_addr = 8'({wr_slot, lane_wr_pass, wr_row});
+
+  // LANES
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    vpc_lane #(
+      .LANE  (l),
+      .LANES (LANES)
+    ) u_lane (
+      .clk        (clk),
+      .rst_n      (rst_sync_n),
+      .run        (run),
+      .test_mode  (test_mode),
+      .a_en       (wr_en & (wr_col % 4'(LANES) == 4'(l))),
+      .a_addr     (lane_wr_addr),
+      .a_wdata    (wr_data),
+      .bist_sel   (bist_lane_sel[l]),
+      .bist_we    (bist_macro_we),
+      .bist_re    (bist_macro_re),
+      .bist_addr  (bist_macro_addr[7:0]),
+      .bist_wdata (bist_macro_wdata),
+      .bist_rdata (bist_lane_rdata[l]),
+      .rd_valid   (lane_rd_valid),
+      .rd_addr    (lane_rd_addr),
+      .bc_valid   (bc_valid),
+      .bc_first   (bc_first),
+      .bc_last    (bc_last),
+      .bc_capture (bc_capture),
+      .bc_data    (bc_data),
+      .res_re     (lane_res_re[l]),
+      .res_im     (lane_res_im[l]),
+      .res_aij    (lane_res_aij[l])
+    );
+  end
+
+  // COMBINER
+  logic        sh_wr_en;
+  logic        sh_wr_bank;
+  logic [8:0]  sh_wr_addr;
+  logic [31:0] sh_wr_data;
+  logic        sh_release;
+  logic        sh_release_bank;
+  logic [10:0] sh_release_group;
+
+  vpc_combine #(
+    .LANES (LANES)
+  ) u_combine (
+    .clk              (clk),
+    .rst_n            (rst_sync_n),
+    .run              (run),
+    .test_mode        (test_mode),
+    .step_valid       (step_valid),
+    .step_row         (step_row),
+    .step_pass        (step_pass),
+    .step_odd         (step_odd),
+    .step_bank        (step_bank),
+    .step_group       (step_group),
+    .step_tone_last   (step_tone_last),
+    .res_re           (lane_res_re),
+    .res_im           (lane_res_im),
+    .res_aij          (lane_res_aij),
+    .sh_wr_en         (sh_wr_en),
+    .sh_wr_bank       (sh_wr_bank),
+    .sh_wr_addr       (sh_wr_addr),
+    .sh_wr_data       (sh_wr_data),
+    .sh_release       (sh_release),
+    .sh_release_bank  (sh_release_bank),
+    .sh_release_group (sh_release_group)
+  );
+
+  // OUTPUT LINK
+  vpc_out_link u_out_link (
+    .clk              (clk),
+    .rst_n            (rst_sync_n),
+    .run              (run),
+    .test_mode        (test_mode),
+    .bist_en          (bist_en),
+    .sh_wr_en         (sh_wr_en),
+    .sh_wr_bank       (sh_wr_bank),
+    .sh_wr_addr       (sh_wr_addr),
+    .sh_wr_data       (sh_wr_data),
+    .sh_release       (sh_release),
+    .sh_release_bank  (sh_release_bank),
+    .sh_release_group (sh_release_group),
+    .sh_busy          (sh_busy),
+    .out_valid        (out_valid),
+    .out_first        (out_first),
+    .out_last         (out_last),
+    .out_data         (out_data),
+    .out_group        (out_group),
+    .out_ready        (out_ready),
+    .bist_sel         (bist_shadow_sel),
+    .bist_we          (bist_macro_we),
+    .bist_re          (bist_macro_re),
+    .bist_addr        (bist_macro_addr),
+    .bist_wdata       (bist_macro_wdata),
+    .bist_rdata_0     (bist_shadow_rdata_0),
+    .bist_rdata_1     (bist_shadow_rdata_1)
+  );
+
+  // SCAN
+  // The chains are stitched after placement, so the scan pins carry nothing here.
+  logic [8:0] scan_unused;
+
+  assign scan_unused = {scan_en, scan_in};
+  assign scan_out = 8'd0;
+
+  // CHECKS
+  // Every core gate and every functional SRAM access waits for run. BIST uses the macros' own test ports, so it is not checked here.
+  core_gates_hold: assert property (@(posedge clk) run || !(u_in_link.u_gate.enable | u_cfg.u_gate.enable | u_recip.u_gate.enable | u_norm.u_gate.enable | u_array.u_gate.enable | u_combine.u_gate.enable | u_out_link.u_core_gate.enable));
+
+  row_bank_hold: assert property (@(posedge clk) run || !(u_row_bank.a_en | u_row_bank.b_en));
+
+  shadow_banks_hold: assert property (@(posedge clk) run || !(u_out_link.u_shadow_0.a_en | u_out_link.u_shadow_0.b_en | u_out_link.u_shadow_1.a_en | u_out_link.u_shadow_1.b_en));
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_check
+    lane_hold: assert property (@(posedge clk) run || !(g_lane[l].u_lane.u_gate.enable | g_lane[l].u_lane.u_bank.a_en | g_lane[l].u_lane.u_bank.b_en));
+  end
+
+  bist_one_access: assert property (@(posedge clk) !(bist_we && bist_re));
+
+endmodule

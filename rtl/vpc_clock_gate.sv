@@ -1,0 +1,16 @@
+// Latch-based clock gate in front of one unit or one macro.
+module vpc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GATE (enable),
+    .SCE  (test_mode),
+    .CLK  (clk),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,74 @@
+// Two-port 512x32 SRAM with its own clock gate, writes on port A and reads on port B.
+module vpc_sram_bank (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        a_en,
+  input  logic [8:0]  a_addr,
+  input  logic [31:0] a_wdata,
+  input  logic        b_en,
+  input  logic [8:0]  b_addr,
+  output logic [31:0] b_rdata,
+  input  logic        bist_sel,
+  input  logic        bist_we,
+  input  logic        bist_re,
+  input  logic [8:0]  bist_addr,
+  input  logic [31:0] bist_wdata,
+  output logic [31:0] bist_rdata
+);
+
+  logic        gclk;
+  logic [31:0] a_dout_unused;
+  logic [31:0] b_dout;
+
+  // CLOCK GATE
+  vpc_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (a_en | b_en | bist_sel),
+    .test_mode (test_mode),
+    .gclk      (gclk)
+  );
+
+  // MACRO
+  // The macro's own BIST multiplexer takes both ports while bist_sel is high.
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (gclk),
+    .A_MEN       (a_en),
+    .A_WEN       (a_en),
+    .A_REN       (1'b0),
+    .A_ADDR      (a_addr),
+    .A_DIN       (a_wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (a_dout_unused),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (gclk),
+    .A_BIST_EN   (bist_sel),
+    .A_BIST_MEN  (bist_we),
+    .A_BIST_WEN  (bist_we),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_wdata),
+    .A_BIST_BM   ({32{1'b1}}),
+    .B_CLK       (gclk),
+    .B_MEN       (b_en),
+    .B_WEN       (1'b0),
+    .B_REN       (b_en),
+    .B_ADDR      (b_addr),
+    .B_DIN       (32'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_dout),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (gclk),
+    .B_BIST_EN   (bist_sel),
+    .B_BIST_MEN  (bist_re),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (bist_re),
+    .B_BIST_ADDR (bist_addr),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   ({32{1'b1}})
+  );
+
+  // READ DATA
+  assign b_rdata = b_dout;
+  assign bist_rdata = b_dout;
+
+endmodule

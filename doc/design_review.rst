@@ -1,0 +1,82 @@
+===================
+Plan design review
+===================
+
+The architecture plan was reviewed before any design work, with nothing but the VDSL2 vectoring requirements and the plan at hand. Concrete cases were worked through it in three passes, on ordinary operation, on limits, errors and mode changes, and on the budgets. Every fault below was shown with its failing case, and the plan was changed as stated. Rows R1 to R10 come from that review. The changes to the architecture that followed (group number, tone tags, the error rule) were reviewed the same way, and gave rows R11 to R13.
+
+No run has been made yet, so the last column names the run that will cover each row. Layout rows stay open until their run is recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With the skids, ``in_ready``, ``ready_q`` and ``cfg_err`` behind gates enabled by ``run``, an ``out_ready`` sequence 1, 0, 1 loses the input beat in flight (its skid is not clocked) and sends one output beat twice (the pop is gated on the edge that transfers it).
+     - The link side runs on the free clock or behind a gate that link activity opens. Each skid has one side on ``run`` and the other on the port handshake. The stall assertions cover the core only.
+     - Bench run stalls (seeds 1 and 2), every beat exactly once and bit-exact
+   * - R2
+     - high
+     - One working set served the reciprocal and the normalizer. With line 3 disabled in group g-1 only, row 15 of tone 2g-1 is scaled after group g's mask has been loaded, so P(15,3) is a(15,3) instead of 0. A parity error reverted that row too.
+     - Configuration words are written in stream order at the skid output, and each group's set travels with its rows.
+     - Bench runs config and parity, with row 15 of every odd tone sensitive to the next group's set
+   * - R3
+     - medium
+     - The accumulator starts its next element one cycle after the last term, but the combiner reads lane 7 about 8 cycles later, by which time the captured a(i,j) of rows 0 to 6 has been overwritten.
+     - A result register per lane (both sums and a(i,j)), loaded on the last term and held for 16 cycles.
+     - Bench run workload, bit-exact on every lane, and a mutant in the result register load
+   * - R4
+     - medium
+     - A precoder whose ``out_ready`` waits for ``out_valid`` keeps ``run`` low from reset on, so nothing enters and nothing leaves.
+     - ``out_ready`` must not depend on ``out_valid``, stated in doc/interface.rst and doc/integration.rst.
+     - Every bench run, whose sink drives ``out_ready`` independently of ``out_valid``
+   * - R5
+     - medium
+     - POWER_FLOOR written as 0 with good parity and h(i,i) = 0 give a reciprocal input of 0. Leading-one normalization finds no one, and Newton-Raphson diverges.
+     - A floor written as zero is taken as one LSB, and the model defines the result.
+     - Bench run zerodiag
+   * - R6
+     - high
+     - The engine is reset alone after beat 100 of tone 37. The source goes on with beat 101, which the cleared counters take as h(0,0), so every later tone is misaligned and the store gets a partial group it cannot recognize.
+     - ``in_first`` marks each group start, matrix beats are discarded while a group start is due, and ``out_first`` marks beat 0 of every output group.
+     - Bench runs reset and midfirst
+   * - R7
+     - medium
+     - BIST needs the engine idle, when every unit gate is closed, so BIST writes are never clocked. With ``bist_we`` and ``bist_re`` together on one address the macro's read is undefined.
+     - The selected macro's gate and pin registers follow ``bist_en`` and the select, not ``run``. ``BIST_CLK`` takes the same clock as ``CLK``. Write and read are never in one cycle (assertion), and the read latency is fixed at three edges.
+     - Bench run bist
+   * - R8
+     - high
+     - The 512x32 macros were timed with the 256x32 read delay (5.32 ns). Theirs is 6.62 ns, and with 5% OCV, 230 ps uncertainty and 0.3 ns setup the row bank broadcast and both output streams keep about 0.07 ns before skew and wire.
+     - Planned skew: every macro clocked about 0.7 ns ahead of its registers, read registers at the macro pins with no logic between. This also eases the large input hold at the slow corner.
+     - Placed and routed timing at the slow corner, with the skew measured after the tree, recorded in runs/ (open until run)
+   * - R9
+     - medium
+     - Bands sized to 65% of the synthesized area end near 81% after the scan swap, the clock tree and repair, which is too dense to route.
+     - The bands take the whole core that the macros leave, about 52% at the start and near 65% at the end.
+     - Placement density and global-route overflow in the first placed run, recorded in runs/ (open until run)
+   * - R10
+     - medium
+     - Both links are also idle while the array finishes the last two tones with every lane busy, so an idle window chosen on the links alone measures near full power.
+     - Idle is defined as drained, and the idle window opens after the last output beat plus the pipeline depth.
+     - Idle power script on the final netlist, with its windows from bench run workload (open until run)
+   * - R11
+     - high
+     - Groups are lost to an engine-only reset, and the output carried no group number. A store that counts groups then writes every later group's coefficients to the wrong tones, for good.
+     - ``in_group`` (11 bits) is sampled with ``in_first``, carried with both tones of the group, and shown on ``out_group`` with every output beat.
+     - Bench run reset, checking ``out_group`` on every beat after each reset
+   * - R12
+     - high
+     - A mid-group ``in_first`` can pair tones of different groups for good. Tone 20 is complete, tone 21 partial, and tone 0 follows with ``in_first``, so an engine that pairs completed tones releases tones 20 and 0 as one group.
+     - Each tone carries its odd bit and group. A shadow bank is released only after an odd tone that follows its own even tone, and an abandoned partial tone is overwritten in its slot.
+     - Bench run midfirst
+   * - R13
+     - medium
+     - With HOLD set, one parity error replaced the held set for good. LINE_EN 0x00FF is held, a POWER_FLOOR word with bad parity arrives, and the register is repaired before group g+1, which must use 0x00FF again but did not.
+     - A parity error substitutes the reset values for that group only, and leaves the working set unchanged.
+     - Bench run parity

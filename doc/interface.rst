@@ -1,0 +1,328 @@
+=======================
+malatya-vpc interface
+=======================
+
+The engine takes channel matrices and configuration words on a 32-bit valid/ready link at the west edge and returns precoder coefficients, one complete two-tone group at a time, on a 32-bit valid/ready link at the east edge. The arithmetic behind the output values is in doc/plan.rst, and the model in model/vpc_model.py is the bit-exact reference.
+
+Ports
+=====
+
+The top module is ``malatya_vpc``, with the parameter ``LANES`` = 8 (legal values 4 and 8). Every port but ``rst_n`` is timed against the single clock ``clk``. Budgets are external delays in the func mode, counted from the mean clock arrival at the block's registers. Every input is driven by ``sg13g2_buf_4``, every output carries 20 fF, and the minimum external delay is 0 ns. In the shift mode (40 ns) every port has half of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 7 8 18 44
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Budget
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - 7.548 ns period
+     - Clock, 132.48 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - asynchronous
+     - Reset, active low. Asserts asynchronously, released through a synchronizer (bypassed when ``test_mode`` = 1)
+   * - ``in_valid``
+     - in
+     - 1
+     - west
+     - 4.0 ns input
+     - Input beat valid
+   * - ``in_first``
+     - in
+     - 1
+     - west
+     - 4.0 ns input
+     - On a matrix beat, starts a group (h(0,0) of the even tone)
+   * - ``in_cfg``
+     - in
+     - 1
+     - west
+     - 4.0 ns input
+     - 1: configuration word, 0: matrix beat
+   * - ``in_data``
+     - in
+     - 32
+     - west
+     - 4.0 ns input
+     - Matrix entry or configuration word
+   * - ``in_group``
+     - in
+     - 11
+     - west
+     - 4.0 ns input
+     - Group number, sampled only on a matrix beat with ``in_first`` = 1
+   * - ``in_ready``
+     - out
+     - 1
+     - west
+     - 4.0 ns output
+     - Input beat ready, from a flop
+   * - ``out_valid``
+     - out
+     - 1
+     - east
+     - 3.0 ns output
+     - Output beat valid
+   * - ``out_first``
+     - out
+     - 1
+     - east
+     - 3.0 ns output
+     - Beat 0 of a group
+   * - ``out_last``
+     - out
+     - 1
+     - east
+     - 3.0 ns output
+     - Beat 511 of a group
+   * - ``out_data``
+     - out
+     - 32
+     - east
+     - 3.0 ns output
+     - Coefficient P(i,j), Q1.14
+   * - ``out_group``
+     - out
+     - 11
+     - east
+     - 3.0 ns output
+     - Group number, on every beat of the group
+   * - ``out_ready``
+     - in
+     - 1
+     - east
+     - 3.0 ns input
+     - Output beat ready, registered at the port
+   * - ``cfg_err``
+     - out
+     - 1
+     - east
+     - 3.0 ns output
+     - One-cycle pulse for each group start that found a wrong configuration register, from a flop
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - 50% of period
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - 50% of period
+     - Opens every clock gate and bypasses the reset synchronizer
+   * - ``scan_in``
+     - in
+     - 8
+     - south
+     - 50% of period
+     - Scan chain inputs, one per chain
+   * - ``scan_out``
+     - out
+     - 8
+     - south
+     - 50% of period
+     - Scan chain outputs (tied low in the RTL until stitching)
+   * - ``bist_en``
+     - in
+     - 1
+     - south
+     - 50% of period
+     - BIST mode
+   * - ``bist_sel``
+     - in
+     - 4
+     - south
+     - 50% of period
+     - Macro select
+   * - ``bist_addr``
+     - in
+     - 9
+     - south
+     - 50% of period
+     - Word address (bit 8 ignored by the lane banks)
+   * - ``bist_wdata``
+     - in
+     - 32
+     - south
+     - 50% of period
+     - Write data
+   * - ``bist_we``, ``bist_re``
+     - in
+     - 1 each
+     - south
+     - 50% of period
+     - Write and read strobes, never both in one cycle
+   * - ``bist_rdata``
+     - out
+     - 32
+     - south
+     - 50% of period
+     - Read data, from a flop
+
+Transfers
+=========
+
+A beat transfers at a rising edge of ``clk`` at which valid and ready are both high. The engine sets no other rule for the source: ``in_valid`` may rise and fall at any time, and ``in_ready`` may fall at any time.
+
+Once ``out_valid`` is high, the beat stays on the east port unchanged until it transfers. Only a reset takes it away. ``out_ready`` may be low for any number of cycles, single cycles included, and no beat is lost or repeated.
+
+``out_ready`` must not depend on ``out_valid``. A low ``out_ready`` stops the whole engine one cycle later, its input included, so ``out_valid`` can rise only after ``out_ready`` has been high. A sink that waits for ``out_valid`` before it raises ``out_ready`` would never see a beat. A sink may lower ``out_ready`` whenever it cannot take data.
+
+``in_ready`` is low while ``rst_n`` is low and until the synchronized release, and while ``bist_en`` is high. It also falls one cycle after the engine stalls on a low ``out_ready``, and whenever the engine cannot take another beat. The latter is normal at full input rate, because a tone arrives in 256 cycles and takes 512 to process at LANES = 8. ``out_valid`` is low while ``rst_n`` is low, until the release, and while ``bist_en`` is high.
+
+Input beats
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Beat
+     - ``in_cfg``
+     - ``in_data``
+   * - Matrix beat
+     - 0
+     - [31:16] real part, [15:0] imaginary part of h(i,j), Q0.15. Beat n of a tone is h(n/16, n mod 16)
+   * - Configuration word
+     - 1
+     - [31:30] register address, [29:17] ignored, [16] parity bit, [15:0] value
+
+A group is 512 matrix beats, tone 2g (even) first and tone 2g+1 (odd) second. Its first matrix beat has ``in_first`` = 1 and carries the group number g on ``in_group``. Matrix beats of a group have ``in_first`` = 0 after the first. Configuration words may stand anywhere in the stream, and their ``in_first`` and ``in_group`` are ignored.
+
+After the 512th matrix beat of a group, and after a reset, a group start is due. Matrix beats with ``in_first`` = 0 are then accepted and discarded until a matrix beat with ``in_first`` = 1 arrives. Configuration words are never discarded.
+
+Output beats
+============
+
+The output link sends each complete group as 512 beats, in the input order of the groups. Beat b of group g carries::
+
+    tone   = 2g + b/256
+    i      = (b/16) mod 16
+    j      = b mod 16
+    out_data[31:16] = real part of P(i,j), Q1.14
+    out_data[15:0]  = imaginary part of P(i,j), Q1.14
+
+``out_first`` is high on beat 0 and ``out_last`` on beat 511, and ``out_group`` shows g on every beat. Groups that were abandoned or cut by a reset never appear, except for the cut group's beats already sent.
+
+Configuration registers
+=======================
+
+A configuration word writes its register when it leaves the input skid, in stream order with the matrix beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 15 30 12 10 24
+
+   * - Address
+     - Register
+     - Stored bits
+     - Reset
+     - Reset parity
+     - Function
+   * - 0
+     - LINE_EN
+     - value[15:0]
+     - 0xFFFF
+     - 0
+     - Bit m = 0 disables line m: row m and column m of P are those of the identity
+   * - 1
+     - POWER_FLOOR
+     - value[15:0]
+     - 0x0040
+     - 1
+     - Floor on abs(h(i,i))^2 in units of 2^-16. Zero is taken as 1
+   * - 2
+     - CTRL
+     - value[0] (HOLD)
+     - 0
+     - 0
+     - 1: group starts keep the working set
+   * - 3
+     - none
+     -
+     -
+     -
+     - The word is dropped
+
+The stored parity is ``in_data[16]`` XOR the XOR of the value bits that the register does not store (value[15:1] for CTRL). A register is correct when its stored bits and stored parity XOR to 0, that is, when the written ``in_data[16:0]`` had even parity.
+
+At each group start all three registers are checked. With all correct and HOLD = 0, the group uses LINE_EN and POWER_FLOOR, and they become the working set. With all correct and HOLD = 1, the group uses the working set. With any register wrong, the group uses 0xFFFF and 0x0040, the working set is not changed, and ``cfg_err`` is high for one cycle. A wrong register stays wrong until it is rewritten. A reset restores every register and the working set to the reset values.
+
+``cfg_err`` rises a few cycles after the group's ``in_first`` beat leaves the input skid, more when ``out_ready`` holds the engine. The number of cycles in which ``cfg_err`` is high equals the number of group starts that found a wrong register.
+
+BIST
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``bist_sel``
+     - Macro
+   * - 0 to LANES - 1
+     - Lane bank l (256x32)
+   * - 8
+     - Row bank (512x32)
+   * - 9
+     - Shadow bank 0 (512x32)
+   * - 10
+     - Shadow bank 1 (512x32)
+   * - any other
+     - None. Writes have no effect and read data is not defined
+
+With ``bist_en`` high, a cycle with ``bist_we`` = 1 writes ``bist_wdata`` to word ``bist_addr`` of the selected macro, and a cycle with ``bist_re`` = 1 reads that word. Data read with ``bist_re`` sampled at edge n appears on ``bist_rdata`` after edge n+3 and stays until the next read completes. Accesses may follow each other in every cycle.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Requests
+     - Outcome
+   * - Configuration word before a group's ``in_first`` beat, at any distance, the beat just before included
+     - The word counts for that group start
+   * - Configuration word after a group's ``in_first`` beat, anywhere in the group
+     - The register changes at once. The group keeps the set it took at its start, and the word counts first at the next group start
+   * - Several configuration words between two group starts
+     - Only the register contents at the group start matter, so their order is free, except that the last word to one register wins
+   * - Configuration word while a group start is due
+     - Written as usual
+   * - Configuration word with ``in_first`` = 1
+     - Written as usual. It starts no group, and its ``in_group`` is ignored
+   * - ``in_first`` matrix beat while a group start is due
+     - Normal group start
+   * - ``in_first`` during the even tone (the current group has 1 to 255 matrix beats)
+     - The current group is abandoned and never appears at the output. The beat is h(0,0) of the new group's even tone
+   * - ``in_first`` at the start of the odd tone (the current group has 256 matrix beats)
+     - The same. The complete even tone of the abandoned group is never paired and never released
+   * - ``in_first`` during the odd tone (the current group has 257 to 511 matrix beats)
+     - The same. The partial odd tone is discarded
+   * - Two erroneous group starts close together
+     - One ``cfg_err`` cycle each, possibly adjacent
+   * - ``out_ready`` low while the beat on the port has ``out_first`` or ``out_last``
+     - The beat is held with its flags and ``out_group`` until ``out_ready`` is high, and transfers once. The next group's ``out_first`` can follow an ``out_last`` in the next cycle
+   * - Reset while beats flow on both links
+     - ``in_ready`` and ``out_valid`` fall with ``rst_n``, so no beat transfers during reset. Every group inside the engine is lost, and a group being sent never gets its ``out_last``. After the release a group start is due, and the source may go on in mid-group. The first transfer can take place in the first cycle after ``in_ready`` rises, and the next output group begins with ``out_first`` and its own ``out_group``
+   * - BIST against functional traffic
+     - ``bist_en`` may be raised only while the engine is drained: every complete group sent in has left with its ``out_last``, and the input stopped at a group boundary, or the engine has been reset since. While ``bist_en`` is high neither link transfers. No access is allowed in the cycle before or after a change of ``bist_en``
+   * - ``bist_we`` and ``bist_re`` in one cycle
+     - Not allowed, because both address one word and the macro does not resolve a read and a write of one word. An assertion fires in simulation
+   * - BIST read in the cycle after a write of the same word
+     - The read returns the written word
+   * - BIST access while ``rst_n`` is low or before its release
+     - Ignored
+   * - Functional read and write of one SRAM address in one cycle
+     - Never happens. Each row and lane bank holds two tone slots, and the normalizer writes a slot only after the array has read all of it. Each shadow bank holds one group, and the combiner writes a bank only after the output link has sent all of it

@@ -410,7 +410,8 @@ module malatya_vpc #(
 
   // CHECKS
   // Every core gate and every functional SRAM access waits for run. BIST uses the macros' own test ports, so it is not checked here.
-  core_gates_hold: assert property (@(posedge clk) run || !(u_in_link.u_gate.enable | u_cfg.u_gate.enable | u_recip.u_gate.enable | u_norm.u_gate.enable | u_array.u_gate.enable | u_combine.u_gate.enable | u_out_link.u_core_gate.enable));
+  // The front-end gates also open while the core is in reset, so that registers with nonzero reset values are cleared in simulation.
+  core_gates_hold: assert property (@(posedge clk) !rst_sync_n || run || !(u_in_link.u_gate.enable | u_cfg.u_gate.enable | u_recip.u_gate.enable | u_norm.u_gate.enable | u_array.u_gate.enable | u_combine.u_gate.enable | u_out_link.u_core_gate.enable));
 
   row_bank_hold: assert property (@(posedge clk) run || !(u_row_bank.a_en | u_row_bank.b_en));
 

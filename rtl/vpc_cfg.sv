@@ -22,6 +22,7 @@ module vpc_cfg (
 
   // CORE CLOCK
   logic gclk;
+  logic gate_enable;
   logic write;
   logic start;
   logic first_beat;
@@ -30,9 +31,12 @@ module vpc_cfg (
   assign first_beat = beat_valid & !beat_cfg & beat_first;
   assign start = run & first_beat & beat_take;
 
+  // The gate also opens in reset, so that a reset held from power-up reaches these registers in a two-state simulation.
+  assign gate_enable = (run & beat_valid & (beat_cfg | beat_first)) | !rst_n;
+
   vpc_clock_gate u_gate (
     .clk       (clk),
-    .enable    (run & beat_valid & (beat_cfg | beat_first)),
+    .enable    (gate_enable),
     .test_mode (test_mode),
     .gclk      (gclk)
   );

@@ -104,10 +104,14 @@ module vpc_in_link (
 
   // CORE CLOCK
   logic gclk;
+  logic gate_enable;
+
+  // The gate also opens in reset, so that a reset held from power-up reaches these registers in a two-state simulation.
+  assign gate_enable = (run & (head_valid | beat_valid)) | !rst_n;
 
   vpc_clock_gate u_gate (
     .clk       (clk),
-    .enable    (run & (head_valid | beat_valid)),
+    .enable    (gate_enable),
     .test_mode (test_mode),
     .gclk      (gclk)
   );

@@ -76,13 +76,17 @@ module vpc_norm (
 
   // CORE CLOCK
   logic gclk;
+  logic gate_enable;
   logic busy;
 
   assign busy = beat_valid | (|full_q) | recip_done | s1_valid_q | s2_valid_q | s3_valid_q | wr_valid_q | tone_done_q;
 
+  // The gate also opens in reset, so that a reset held from power-up reaches these registers in a two-state simulation.
+  assign gate_enable = (run & busy) | !rst_n;
+
   vpc_clock_gate u_gate (
     .clk       (clk),
-    .enable    (run & busy),
+    .enable    (gate_enable),
     .test_mode (test_mode),
     .gclk      (gclk)
   );

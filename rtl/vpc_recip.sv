@@ -26,15 +26,19 @@ module vpc_recip (
   logic [LAST:0] tag_q;
   logic [LAST:0] keep;
   logic          gclk;
+  logic          gate_enable;
 
   // A kill drops every job of a buffer whose row restarts.
   for (genvar k = 0; k <= LAST; k++) begin : g_keep
     assign keep[k] = valid_q[k] & !(kill & (tag_q[k] == kill_tag));
   end
 
+  // The gate also opens in reset, so that a reset held from power-up reaches these registers in a two-state simulation.
+  assign gate_enable = (run & (start | (|valid_q))) | !rst_n;
+
   vpc_clock_gate u_gate (
     .clk       (clk),
-    .enable    (run & (start | (|valid_q))),
+    .enable    (gate_enable),
     .test_mode (test_mode),
     .gclk      (gclk)
   );
@@ -53,15 +57,15 @@ module vpc_recip (
   assign done_tag = tag_q[LAST];
 
   // DIAGONAL CARRIED TO THE CONJUGATE PRODUCT
-  logic signed [15:0] hr_q [LAST+1];
-  logic signed [15:0] hi_q [LAST+1];
+  logic signed [15:0] hr_q [LAST];
+  logic signed [15:0] hi_q [LAST];
 
   always_ff @(posedge gclk) begin
     if (run & start) begin
       hr_q[0] <= start_diag[31:16];
       hi_q[0] <= start_diag[15:0];
     end
-    for (int k = 1; k <= LAST; k++) begin
+    for (int k = 1; k < LAST; k++) begin
       if (run & valid_q[k-1]) begin
         hr_q[k] <= hr_q[k-1];
         hi_q[k] <= hi_q[k-1];

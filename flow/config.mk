@@ -1,0 +1,7 @@
+# BLOCK
+DESIGN ?= design.json
+LANES ?= 8
+
+# BUILD
+BUILD ?= build/flow
+THREADS ?= 4

@@ -31,6 +31,7 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
+      "+test=stalls +seed=3 +gates=open",
       "+test=config",
       "+test=parity",
       "+test=mask",

@@ -36,6 +36,36 @@ def random_word(rng):
     return int(rng.random() * (1 << 32))
 
 
+# A diagonal whose normalized magnitude has its top 17 bits set rounds to x = 0x10000, which clamps to 0xFFFF.
+def rounds_to_one(hr, hi):
+    d2 = hr * hr + hi * hi
+    if d2 < 1 << 16:
+        return False
+    p = d2.bit_length() - 1
+    return (d2 << (31 - p)) >> 15 == 0x1FFFF
+
+
+def saturating_diagonal(p, choice):
+    top = 1 << (p + 1)
+    found = []
+    for hr in range(math.isqrt(top - 1) + 1):
+        low = top - (top >> 17) - hr * hr
+        high = top - 1 - hr * hr
+        hi = 0 if low <= 0 else math.isqrt(low - 1) + 1
+        if hi * hi <= high and hi < 32768:
+            found.append((hr, hi))
+    hr, hi = found[choice % len(found)]
+    assert rounds_to_one(hr, hi)
+    return hr, hi
+
+
+def signed_variant(entry, number):
+    hr, hi = entry
+    if number & 1:
+        hr, hi = hi, hr
+    return (-hr if number & 2 else hr), (-hi if number & 4 else hi)
+
+
 # CASE BUILDER
 
 class Case:
@@ -220,6 +250,8 @@ def zerodiag():
     odd = case.tone()
     odd[0][0] = (0, 0)
     odd[15][15] = (-1, -1)
+    odd[3][3] = signed_variant(saturating_diagonal(19, 0), 5)
+    odd[9][9] = signed_variant(saturating_diagonal(19, 1), 2)
     case.group(0x301, (even, odd), expect=(0xFFFF, 0x0000))
 
     # sub-floor diagonals with a written floor
@@ -258,6 +290,15 @@ def saturate():
     # full-scale entries, no dominance
     case.group(0x3F2, (case.tone(diagonal=(0.0, 1.0), off=1.0), case.tone(diagonal=(0.0, 1.0), off=1.0)))
 
+    # diagonals that round up to x = 1.0 over every shift the default floor allows
+    rounded_even = case.tone()
+    rounded_odd = case.tone()
+    for i in range(LINES):
+        rounded_even[i][i] = signed_variant(saturating_diagonal(20 + i % 10, 3 * i), i)
+    for i in range(0, LINES, 3):
+        rounded_odd[i][i] = signed_variant(saturating_diagonal(29 - i // 3, 7 * i + 1), i + 3)
+    case.group(0x3F4, (rounded_even, rounded_odd))
+
     # largest floor
     case.write_config(POWER_FLOOR, 0xFFFF)
     case.group(0x3F3, (even, case.tone(diagonal=(0.0, 1.0), off=1.0)), expect=(0xFFFF, 0xFFFF))
@@ -266,7 +307,7 @@ def saturate():
 
 def reset():
     case = Case("reset", 108)
-    for number in range(8):
+    for number in range(12):
         case.group(0x500 + 3 * number)
     case.write()
 

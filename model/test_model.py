@@ -7,7 +7,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from vpc_model import (CTRL, GROUP_BEATS, LINE_EN, LINES, POWER_FLOOR, RESET_SET, SEED, TONE_BEATS,
-                       config_data, join_word, newton, run_stream, split_word, tone_coefficients)
+                       config_data, join_word, newton, reciprocal, run_stream, split_word, tone_coefficients)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -76,6 +76,39 @@ print("seed: table matches the formula")
 worst = max(abs(newton(x) - min(2 ** 32 / x, 0x1FFFF)) for x in range(0x8000, 0x10000))
 assert worst <= 1.5, f"reciprocal off by {worst:.2f} LSB"
 print(f"reciprocal: worst error {worst:.2f} LSB of Q1.16")
+
+# DIAGONALS THAT ROUND TO ONE
+# Every diagonal whose normalized magnitude rounds to x = 0x10000 must clamp to 0xFFFF and still give the
+# reciprocal, so c * h(i,i) stays within 2^-14 of one. The scale c is (cr + j ci) * 2^-(p + 2) in units of h.
+
+rounding = 0
+worst = 0.0
+for hr in range(32768):
+    for p in range(14, 31):
+        top = 1 << (p + 1)
+        low = top - (top >> 17) - hr * hr
+        high = top - 1 - hr * hr
+        if high < 0:
+            continue
+        hi = 0 if low <= 0 else math.isqrt(low - 1) + 1
+        while hi * hi <= high and hi < 32768:
+            d2 = hr * hr + hi * hi
+            assert d2.bit_length() - 1 == p and (d2 << (31 - p)) + (1 << 15) >> 16 == 0x10000
+            for real, imag in ((hr, hi), (-hr, hi), (hr, -hi), (-hr, -hi)):
+                cr, ci, shift = reciprocal(real, imag, 0)
+                assert shift == p
+                worst = max(worst, abs(complex(cr, ci) * complex(real, imag) / 2 ** (p + 2) - 1))
+            rounding += 1
+            hi += 1
+assert rounding > 10000, f"only {rounding} diagonals round to one"
+assert worst <= 2 ** -14, f"rounded-up diagonals off by {worst * 2 ** 16:.2f} in 2^-16"
+
+tone = random_tone()
+for i in range(LINES):
+    tone[i][i] = ((32767, 250), (-250, 32767), (23170, -136), (-16383, -176))[i % 4]
+error = fixed_result(tone_coefficients(tone, 0xFFFF, 0x0040)) - float_reference(tone, 0xFFFF)
+assert max(np.max(np.abs(error.real)), np.max(np.abs(error.imag))) <= TOLERANCE, "tone with rounded-up diagonals"
+print(f"rounding: {rounding} diagonals round up to one, worst scale error {worst * 2 ** 16:.2f} in 2^-16")
 
 # STREAM RULES
 

@@ -96,6 +96,8 @@ module malatya_vpc_tb;
   bit    stall_run;
   bit    reset_run;
   bit    bist_run;
+  bit    gates_open;                      // test_mode held high, every clock gate open
+  string gates;
   bit    finished;
   bit    power_on;                        // link partners idle through both power-on pulses
   bit    settling;                        // first power-on pulse, not judged
@@ -482,7 +484,8 @@ module malatya_vpc_tb;
       groups_since_reset = 0;
     end else begin
       reset_cycles = 0;
-      if (release_cycles < 2 && (in_ready || out_valid)) begin
+      // Test mode bypasses the synchronizer, so the release takes effect at once.
+      if (release_cycles < 2 && !gates_open && (in_ready || out_valid)) begin
         fail($sformatf("in_ready %0b out_valid %0b before the synchronized reset release", in_ready, out_valid));
       end
       release_cycles++;
@@ -723,10 +726,11 @@ module malatya_vpc_tb;
     apply_reset(2);
 
     // just before a group start, so that the first access after the release is in_first
-    // Prefer a start after a group that resynchronized, unless the stream has only two starts left.
+    // Wait for a complete group after the output-side reset, which shows that the cut group's remaining beats
+    // were dropped until in_first, unless the stream has only two starts left.
     limit = 0;
     while (source_index >= stream_lines || stream[source_index].cfg || !stream[source_index].first ||
-           (firsts_since_reset < 1 && starts_left() > 2)) begin
+           (groups_since_reset < 1 && starts_left() > 2)) begin
       wait_cycles(1);
       limit++;
       if (limit > 20000 || source_index >= stream_lines) begin
@@ -734,8 +738,11 @@ module malatya_vpc_tb;
         finish_run();
       end
     end
-    $display("INFO %s: reset before input beat %0d (group %03h)", run_name, source_index,
-             stream[source_index].group);
+    $display("INFO %s: reset before input beat %0d (group %03h), %0d groups complete since the last reset", run_name,
+             source_index, stream[source_index].group, groups_since_reset);
+    if (groups_since_reset < 1) begin
+      fail("no complete group between the output-side reset and the last one");
+    end
     apply_reset(7);
   endtask
 
@@ -1046,7 +1053,14 @@ module malatya_vpc_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("gates=%s", gates)) begin
+      gates = "gated";
+    end
+    gates_open = gates == "open";
     run_name = $sformatf("test=%s seed=%0d", test_name, seed);
+    if (gates_open) begin
+      run_name = {run_name, " gates=open"};
+    end
     source_random = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     sink_random = 32'h6C07_8965 ^ (32'(seed) * 32'h85EB_CA6B);
     if (source_random == 0) begin
@@ -1061,6 +1075,10 @@ module malatya_vpc_tb;
     bist_run = test_name == "bist";
     source_junk = !workload_run;
     sink_fixed = workload_run || reset_run || bist_run;
+
+    // Scan capture setting for the whole run, reset included. The function must not change, and every register
+    // must hold on its own run enable while the engine stalls.
+    test_mode = gates_open;
 
     if (!bist_run) begin
       load_case(test_name);
@@ -1112,6 +1130,9 @@ module malatya_vpc_tb;
     end
     if (reset_run && groups_done < 3) begin
       fail($sformatf("only %0d groups complete across the resets", groups_done));
+    end
+    if (stall_run && (out_pulses == 0 || out_waits == 0 || in_waits == 0)) begin
+      fail("the stall pattern left a link without stalls or ready pulses");
     end
     finish_run();
   end

@@ -223,6 +223,9 @@ module malatya_vpc #(
   );
 
   // ROW BANK
+  logic        row_wr_en;
+  logic [8:0]  row_wr_addr;
+  logic [31:0] row_wr_data;
   logic        row_rd_en;
   logic [8:0]  row_rd_addr;
   logic [31:0] row_rd_data;
@@ -230,9 +233,9 @@ module malatya_vpc #(
   vpc_sram_bank u_row_bank (
     .clk        (clk),
     .test_mode  (test_mode),
-    .a_en       (wr_en),
-    .a_addr     ({wr_slot, wr_row, wr_col}),
-    .a_wdata    (wr_data),
+    .a_en       (row_wr_en),
+    .a_addr     (row_wr_addr),
+    .a_wdata    (row_wr_data),
     .b_en       (row_rd_en),
     .b_addr     (row_rd_addr),
     .b_rdata    (row_rd_data),
@@ -274,6 +277,14 @@ module malatya_vpc #(
     .tone_group     (tone_group),
     .slot_busy      (slot_busy),
     .sh_busy        (sh_busy),
+    .wr_en          (wr_en),
+    .wr_slot        (wr_slot),
+    .wr_row         (wr_row),
+    .wr_col         (wr_col),
+    .wr_data        (wr_data),
+    .row_wr_en      (row_wr_en),
+    .row_wr_addr    (row_wr_addr),
+    .row_wr_data    (row_wr_data),
     .row_rd_en      (row_rd_en),
     .row_rd_addr    (row_rd_addr),
     .row_rd_data    (row_rd_data),
@@ -295,11 +306,17 @@ module malatya_vpc #(
 
   // LANE WRITE MAPPING
   // Entry a(i,j) goes to lane j % LANES at address {slot, j / LANES, i}.
-  logic [PASS_BITS-1:0]   lane_wr_pass;
-  logic [7:0]             lane_wr_addr;
-  logic [LANES-1:0][36:0] lane_res_re;
-  logic [LANES-1:0][36:0] lane_res_im;
-  logic [LANES-1:0][31:0] lane_res_aij;
+  logic [PASS_BITS-1:0] lane_wr_pass;
+  logic [7:0]           lane_wr_addr;
+
+  // Lane l shifts its result into lane l-1, and lane 0 feeds the combiner. The end of the chain takes zeros.
+  logic [LANES:0][36:0] chain_re;
+  logic [LANES:0][36:0] chain_im;
+  logic [LANES:0][31:0] chain_aij;
+
+  assign chain_re[LANES] = '0;
+  assign chain_im[LANES] = '0;
+  assign chain_aij[LANES] = '0;
 
   assign lane_wr_pass = PASS_BITS'(wr_col / 4'(LANES));
   assign lane_wr_addr = 8'({wr_slot, lane_wr_pass, wr_row});
@@ -330,9 +347,12 @@ module malatya_vpc #(
       .bc_last    (bc_last),
       .bc_capture (bc_capture),
       .bc_data    (bc_data),
-      .res_re     (lane_res_re[l]),
-      .res_im     (lane_res_im[l]),
-      .res_aij    (lane_res_aij[l])
+      .next_re    (chain_re[l+1]),
+      .next_im    (chain_im[l+1]),
+      .next_aij   (chain_aij[l+1]),
+      .res_re     (chain_re[l]),
+      .res_im     (chain_im[l]),
+      .res_aij    (chain_aij[l])
     );
   end
 
@@ -359,9 +379,9 @@ module malatya_vpc #(
     .step_bank        (step_bank),
     .step_group       (step_group),
     .step_tone_last   (step_tone_last),
-    .res_re           (lane_res_re),
-    .res_im           (lane_res_im),
-    .res_aij          (lane_res_aij),
+    .res_re           (chain_re[0]),
+    .res_im           (chain_im[0]),
+    .res_aij          (chain_aij[0]),
     .sh_wr_en         (sh_wr_en),
     .sh_wr_bank       (sh_wr_bank),
     .sh_wr_addr       (sh_wr_addr),

@@ -15,6 +15,18 @@ module vpc_array #(
   output logic [1:0]  slot_busy,
   input  logic [1:0]  sh_busy,
 
+  // normalizer write
+  input  logic        wr_en,
+  input  logic        wr_slot,
+  input  logic [3:0]  wr_row,
+  input  logic [3:0]  wr_col,
+  input  logic [31:0] wr_data,
+
+  // row bank write
+  output logic        row_wr_en,
+  output logic [8:0]  row_wr_addr,
+  output logic [31:0] row_wr_data,
+
   // row bank read
   output logic        row_rd_en,
   output logic [8:0]  row_rd_addr,
@@ -51,6 +63,15 @@ module vpc_array #(
   if (LANES != 4 && LANES != 8) begin : g_lanes_check
     $error("LANES must be 4 or 8");
   end
+
+  // row bank write and tone handshake stage
+  logic        wr_en_q;
+  logic [8:0]  wr_addr_q;
+  logic [31:0] wr_data_q;
+  logic        done_q;
+  logic        done_slot_q;
+  logic        done_odd_q;
+  logic [10:0] done_group_q;
 
   // slot flags and tags
   logic [1:0]  full_q;
@@ -122,7 +143,7 @@ module vpc_array #(
   // CLOCK GATE
   logic work;
 
-  assign work = active_q | issue1_q | issue2_q | bc_valid3_q | step4_q | step5_q | step6_q | step7_q | tone_done | start;
+  assign work = wr_en | wr_en_q | tone_done | done_q | active_q | issue1_q | issue2_q | bc_valid3_q | step4_q | step5_q | step6_q | step7_q | start;
 
   vpc_clock_gate u_gate (
     .clk       (clk),
@@ -130,6 +151,42 @@ module vpc_array #(
     .test_mode (test_mode),
     .gclk      (gclk)
   );
+
+  // ROW BANK WRITE
+  // The normalizer's write is registered next to the row bank, as in every lane, and the tone handshake
+  // is delayed with it, so that a slot is marked full only after its last entry is in the banks.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_en_q <= 1'b0;
+      wr_addr_q <= 9'd0;
+      done_q <= 1'b0;
+      done_slot_q <= 1'b0;
+      done_odd_q <= 1'b0;
+    end else if (run) begin
+      wr_en_q <= wr_en;
+      done_q <= tone_done;
+      if (wr_en) begin
+        wr_addr_q <= {wr_slot, wr_row, wr_col};
+      end
+      if (tone_done) begin
+        done_slot_q <= tone_slot;
+        done_odd_q <= tone_odd;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (run & wr_en) begin
+      wr_data_q <= wr_data;
+    end
+    if (run & tone_done) begin
+      done_group_q <= tone_group;
+    end
+  end
+
+  assign row_wr_en = run & wr_en_q;
+  assign row_wr_addr = wr_addr_q;
+  assign row_wr_data = wr_data_q;
 
   // SLOT FLAGS
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -140,16 +197,16 @@ module vpc_array #(
       if (slot_free) begin
         full_q[slot2_q] <= 1'b0;
       end
-      if (tone_done) begin
-        full_q[tone_slot] <= 1'b1;
-        slot_odd_q[tone_slot] <= tone_odd;
+      if (done_q) begin
+        full_q[done_slot_q] <= 1'b1;
+        slot_odd_q[done_slot_q] <= done_odd_q;
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (run & tone_done) begin
-      slot_group_q[tone_slot] <= tone_group;
+    if (run & done_q) begin
+      slot_group_q[done_slot_q] <= done_group_q;
     end
   end
 

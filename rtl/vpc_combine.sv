@@ -16,10 +16,10 @@ module vpc_combine #(
   input  logic [10:0]            step_group,
   input  logic                   step_tone_last,
 
-  // lane result registers
-  input  logic [LANES-1:0][36:0] res_re,
-  input  logic [LANES-1:0][36:0] res_im,
-  input  logic [LANES-1:0][31:0] res_aij,
+  // head of the lane result chain
+  input  logic [36:0]            res_re,
+  input  logic [36:0]            res_im,
+  input  logic [31:0]            res_aij,
 
   // shadow bank write
   output logic                   sh_wr_en,
@@ -110,8 +110,8 @@ module vpc_combine #(
   );
 
   // SWEEP COUNTER
-  // The sweep reads lane 0 in the strobe cycle and one lane per cycle after it. The step tags
-  // from the array hold for the whole sweep.
+  // The sweep takes lane 0 in the strobe cycle and one lane per cycle after it, as the lanes shift their
+  // results down the chain. The step tags from the array hold for the whole sweep.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_q <= 1'b0;
@@ -143,9 +143,9 @@ module vpc_combine #(
       pick_bank_q <= step_bank;
       pick_addr_q <= {step_odd, step_row, pick_col};
       pick_diag_q <= step_row == pick_col;
-      pick_re_q <= res_re[pick_lane];
-      pick_im_q <= res_im[pick_lane];
-      pick_aij_q <= res_aij[pick_lane];
+      pick_re_q <= res_re;
+      pick_im_q <= res_im;
+      pick_aij_q <= res_aij;
     end
   end
 

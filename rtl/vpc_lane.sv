@@ -32,7 +32,10 @@ module vpc_lane #(
   input  logic        bc_capture,
   input  logic [31:0] bc_data,
 
-  // result register
+  // result chain
+  input  logic [36:0] next_re,
+  input  logic [36:0] next_im,
+  input  logic [31:0] next_aij,
   output logic [36:0] res_re,
   output logic [36:0] res_im,
   output logic [31:0] res_aij
@@ -44,6 +47,11 @@ module vpc_lane #(
   if ((LANES != 4 && LANES != 8) || LANE < 0 || LANE >= LANES) begin : g_lane_check
     $error("LANE must lie in 0 .. LANES-1, with LANES 4 or 8");
   end
+
+  // bank write
+  logic        wr_en_q;
+  logic [7:0]  wr_addr_q;
+  logic [31:0] wr_data_q;
 
   // bank read
   logic        rd_valid_q;
@@ -84,11 +92,13 @@ module vpc_lane #(
   logic signed [36:0] res_re_q;
   logic signed [36:0] res_im_q;
   logic [31:0]        res_aij_q;
+  logic               shift_q;
+  logic [2:0]         shift_count_q;
 
   // CLOCK GATE
   logic work;
 
-  assign work = rd_valid | rd_valid_q | col_valid_q | bc_valid | op_valid_q | prod_valid_q | term_valid_q;
+  assign work = a_en | wr_en_q | rd_valid | rd_valid_q | col_valid_q | bc_valid | op_valid_q | prod_valid_q | term_valid_q | shift_q;
 
   vpc_clock_gate u_gate (
     .clk       (clk),
@@ -96,6 +106,27 @@ module vpc_lane #(
     .test_mode (test_mode),
     .gclk      (gclk)
   );
+
+  // BANK WRITE
+  // The write port is registered next to the macro, so that the wire from the normalizer has a whole cycle.
+  // A write held over a stall goes to the macro in the next run cycle.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_en_q <= 1'b0;
+      wr_addr_q <= 8'd0;
+    end else if (run) begin
+      wr_en_q <= a_en;
+      if (a_en) begin
+        wr_addr_q <= a_addr;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (run & a_en) begin
+      wr_data_q <= a_wdata;
+    end
+  end
 
   // BANK READ
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -117,9 +148,9 @@ module vpc_lane #(
   vpc_sram_lane u_bank (
     .clk        (clk),
     .test_mode  (test_mode),
-    .a_en       (a_en),
-    .a_addr     (a_addr),
-    .a_wdata    (a_wdata),
+    .a_en       (run & wr_en_q),
+    .a_addr     (wr_addr_q),
+    .a_wdata    (wr_data_q),
     .b_en       (run & rd_valid_q),
     .b_addr     (rd_addr_q),
     .b_rdata    (bank_rdata),
@@ -236,12 +267,38 @@ module vpc_lane #(
     end
   end
 
-  // RESULT REGISTER
+  // RESULT CHAIN
+  // The result registers of all lanes form a chain towards lane 0, which feeds the combiner. They load
+  // together on the last term and then shift LANES-1 times, one step per run cycle, so that the combiner
+  // sees lane 0, 1, 2 and on in turn. Every lane counts its own shifts, because all lanes see the same broadcast.
+  logic load;
+
+  assign load = term_valid_q & term_last_q;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_q <= 1'b0;
+      shift_count_q <= 3'd0;
+    end else if (run) begin
+      if (load) begin
+        shift_q <= 1'b1;
+        shift_count_q <= 3'd0;
+      end else if (shift_q) begin
+        shift_q <= shift_count_q != 3'(LANES - 2);
+        shift_count_q <= shift_count_q + 3'd1;
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
-    if (run & term_valid_q & term_last_q) begin
+    if (run & load) begin
       res_re_q <= sum_re;
       res_im_q <= sum_im;
       res_aij_q <= aij_q;
+    end else if (run & shift_q) begin
+      res_re_q <= next_re;
+      res_im_q <= next_im;
+      res_aij_q <= next_aij;
     end
   end
 

@@ -42,6 +42,7 @@ module malatya_vpc #(
 
   logic rst_sync_n;
   logic run;
+  logic bist_active;   // bist_en after its port register
 
   // RESET AND STALL
   vpc_reset_sync u_reset_sync (
@@ -76,7 +77,7 @@ module malatya_vpc #(
     .rst_n      (rst_sync_n),
     .run        (run),
     .test_mode  (test_mode),
-    .bist_en    (bist_en),
+    .bist_en    (bist_active),
     .in_valid   (in_valid),
     .in_first   (in_first),
     .in_cfg     (in_cfg),
@@ -209,6 +210,7 @@ module malatya_vpc #(
     .bist_we        (bist_we),
     .bist_re        (bist_re),
     .bist_rdata     (bist_rdata),
+    .bist_active    (bist_active),
     .lane_sel       (bist_lane_sel),
     .row_sel        (bist_row_sel),
     .shadow_sel     (bist_shadow_sel),
@@ -397,7 +399,7 @@ module malatya_vpc #(
     .rst_n            (rst_sync_n),
     .run              (run),
     .test_mode        (test_mode),
-    .bist_en          (bist_en),
+    .bist_en          (bist_active),
     .sh_wr_en         (sh_wr_en),
     .sh_wr_bank       (sh_wr_bank),
     .sh_wr_addr       (sh_wr_addr),

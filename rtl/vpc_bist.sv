@@ -14,6 +14,7 @@ module vpc_bist #(
   input  logic                   bist_we,
   input  logic                   bist_re,
   output logic [31:0]            bist_rdata,
+  output logic                   bist_active,     // registered bist_en
 
   // MACRO SIDE
   output logic [LANES-1:0]       lane_sel,
@@ -33,34 +34,35 @@ module vpc_bist #(
   localparam logic [3:0] SEL_SHADOW_0 = 4'd9;
   localparam logic [3:0] SEL_SHADOW_1 = 4'd10;
 
-  // Read groups by macro row: lanes 0 to 2, the row bank with lanes 3 and 4, lanes 5 to 7, and the shadow banks.
-  function automatic logic [1:0] lane_group(input int lane);
-    if (lane < 3) begin
-      return 2'd0;
-    end else if (lane < 5) begin
-      return 2'd1;
-    end else begin
-      return 2'd2;
-    end
-  endfunction
+  logic        bist_clk;
+  logic        port_en_q;
+  logic [3:0]  port_sel_q;
+  logic        port_we_q;
+  logic        port_re_q;
+  logic        read_q;          // macro read at this edge
+  logic [3:0]  read_sel_q;
+  logic        word_valid_q;    // read data in the wrapper registers
+  logic [3:0]  word_sel_q;
+  logic [31:0] word_mux;
 
-  logic              bist_clk;
-  logic              port_en_q;
-  logic [3:0]        port_sel_q;
-  logic              port_we_q;
-  logic              port_re_q;
-  logic              read_q;          // macro read at this edge
-  logic [3:0]        read_sel_q;
-  logic              group_valid_q;   // read data in the group registers
-  logic [1:0]        group_index_q;
-  logic [31:0]       group_mux [4];
-  logic [31:0]       group_q [4];
-  logic [1:0]        read_group;
+  // MODE REGISTER
+  // bist_en is registered on the free clock before it opens the gate, because
+  // the gate enable must settle before the clock edge. The idle cycle after a
+  // change of bist_en covers the extra edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_en_q <= 1'b0;
+    end else begin
+      port_en_q <= bist_en;
+    end
+  end
+
+  assign bist_active = port_en_q;
 
   // CLOCK GATE
   vpc_clock_gate u_gate (
     .clk       (clk),
-    .enable    (bist_en | port_en_q | read_q | group_valid_q),
+    .enable    (port_en_q | read_q | word_valid_q),
     .test_mode (test_mode),
     .gclk      (bist_clk)
   );
@@ -68,12 +70,10 @@ module vpc_bist #(
   // PORT REGISTERS
   always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_en_q <= 1'b0;
       port_sel_q <= 4'd0;
       port_we_q <= 1'b0;
       port_re_q <= 1'b0;
     end else begin
-      port_en_q <= bist_en;
       port_sel_q <= bist_sel;
       port_we_q <= bist_we;
       port_re_q <= bist_re;
@@ -99,65 +99,44 @@ module vpc_bist #(
   assign macro_re = port_en_q & port_re_q;
 
   // READ TRACKING
+  // Each wrapper registers its read data at the macro pins one edge after
+  // the read, so the select follows the read by two edges.
   always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q <= 1'b0;
       read_sel_q <= 4'd0;
+      word_valid_q <= 1'b0;
+      word_sel_q <= 4'd0;
     end else begin
       read_q <= macro_re;
       read_sel_q <= port_sel_q;
+      word_valid_q <= read_q;
+      if (read_q) begin
+        word_sel_q <= read_sel_q;
+      end
     end
   end
 
-  // FIRST-LEVEL READ MUX
-  // Each group shares a macro row, so its multiplexer stays local. A single
-  // multiplexer across the die after the macro access would not fit in a cycle.
+  // READ MUX
   always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      group_mux[g] = 32'd0;
-    end
-    read_group = 2'd0;
+    word_mux = 32'd0;
 
     for (int l = 0; l < LANES; l++) begin
-      if (read_sel_q == 4'(l)) begin
-        group_mux[lane_group(l)] = lane_rdata[l];
-        read_group = lane_group(l);
+      if (word_sel_q == 4'(l)) begin
+        word_mux = lane_rdata[l];
       end
     end
 
-    if (read_sel_q == SEL_ROW) begin
-      group_mux[1] = row_rdata;
-      read_group = 2'd1;
+    if (word_sel_q == SEL_ROW) begin
+      word_mux = row_rdata;
     end
 
-    if (read_sel_q == SEL_SHADOW_0) begin
-      group_mux[3] = shadow_rdata_0;
-      read_group = 2'd3;
+    if (word_sel_q == SEL_SHADOW_0) begin
+      word_mux = shadow_rdata_0;
     end
 
-    if (read_sel_q == SEL_SHADOW_1) begin
-      group_mux[3] = shadow_rdata_1;
-      read_group = 2'd3;
-    end
-  end
-
-  always_ff @(posedge bist_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      group_valid_q <= 1'b0;
-      group_index_q <= 2'd0;
-    end else begin
-      group_valid_q <= read_q;
-      if (read_q) begin
-        group_index_q <= read_group;
-      end
-    end
-  end
-
-  always_ff @(posedge bist_clk) begin
-    if (read_q) begin
-      for (int g = 0; g < 4; g++) begin
-        group_q[g] <= group_mux[g];
-      end
+    if (word_sel_q == SEL_SHADOW_1) begin
+      word_mux = shadow_rdata_1;
     end
   end
 
@@ -165,8 +144,8 @@ module vpc_bist #(
   always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_rdata <= 32'd0;
-    end else if (group_valid_q) begin
-      bist_rdata <= group_q[group_index_q];
+    end else if (word_valid_q) begin
+      bist_rdata <= word_mux;
     end
   end
 

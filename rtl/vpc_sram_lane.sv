@@ -19,6 +19,7 @@ module vpc_sram_lane (
   logic        gclk;
   logic [31:0] a_dout_unused;
   logic [31:0] b_dout;
+  logic        bist_read_q;   // BIST read at the last edge
 
   // CLOCK GATE
   vpc_clock_gate u_gate (
@@ -69,6 +70,18 @@ module vpc_sram_lane (
 
   // READ DATA
   assign b_rdata = b_dout;
-  assign bist_rdata = b_dout;
+
+  // BIST READ REGISTER
+  // BIST read data is registered at the pins on the free clock, because the
+  // macro data arrives late and the gate may close in the cycle after the read.
+  always_ff @(posedge clk) begin
+    bist_read_q <= bist_sel & bist_re;
+  end
+
+  always_ff @(posedge clk) begin
+    if (bist_read_q) begin
+      bist_rdata <= b_dout;
+    end
+  end
 
 endmodule

@@ -2,9 +2,9 @@
 Plan design review
 ===================
 
-The architecture plan was reviewed before any design work, with nothing but the VDSL2 vectoring requirements and the plan at hand. Concrete cases were worked through it in three passes, on ordinary operation, on limits, errors and mode changes, and on the budgets. Every fault below was shown with its failing case, and the plan was changed as stated. Rows R1 to R10 come from that review. The changes to the architecture that followed (group number, tone tags, the error rule) were reviewed the same way, and gave rows R11 to R13.
+The architecture plan was reviewed before any design work, with nothing but the VDSL2 vectoring requirements and the plan at hand. Concrete cases were worked through it in three passes, on ordinary operation, on limits, errors and mode changes, and on the budgets. Every fault below was shown with its failing case, and the plan was changed as stated. Rows R1 to R10 come from that review. Rows R11 to R13 come from a second review of the plan, which led to the group number, the tone tags and the error rule. Row R14 records the change of the macro rows that the first placed runs called for.
 
-No run has been made yet, so the last column names the run that will cover each row. Layout rows stay open until their run is recorded in runs/.
+The last column names the run that covers each row. Layout rows stay open until their run is recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +28,8 @@ No run has been made yet, so the last column names the run that will cover each 
    * - R3
      - medium
      - The accumulator starts its next element one cycle after the last term, but the combiner reads lane 7 about 8 cycles later, by which time the captured a(i,j) of rows 0 to 6 has been overwritten.
-     - A result register per lane (both sums and a(i,j)), loaded on the last term and held for 16 cycles.
-     - Bench run workload, bit-exact on every lane, and a mutant in the result register load
+     - A result register per lane (both sums and a(i,j)), loaded on the last term. The result registers then shift lane by lane into the combiner, so the accumulator is free at once.
+     - Bench run workload, bit-exact on every lane
    * - R4
      - medium
      - A precoder whose ``out_ready`` waits for ``out_valid`` keeps ``run`` low from reset on, so nothing enters and nothing leaves.
@@ -80,3 +80,23 @@ No run has been made yet, so the last column names the run that will cover each 
      - With HOLD set, one parity error replaced the held set for good. LINE_EN 0x00FF is held, a POWER_FLOOR word with bad parity arrives, and the register is repaired before group g+1, which must use 0x00FF again but did not.
      - A parity error substitutes the reset values for that group only, and leaves the working set unchanged.
      - Bench run parity
+   * - R14
+     - high
+     - With the measured cell area the core is 2.2 mm wide, and three 0.7 mm banks fill a row from edge to edge. Rows 2 and 3 of the plan then leave no channel, so about 680 nets between the bands cross over the banks, where only Metal5 is free. Global route was 17,053 gcell edges short of tracks.
+     - Three lane banks stay at the north edge. The other eight banks stand in two back-to-back pairs of two, flush with the east edge, leaving a 791 um opening on the west side for the front end and every crossing. The change was reviewed like the plan, which gave R15 to R17.
+     - Placement and global route of both floorplans, runs/floorplan_rows.rst
+   * - R15
+     - low
+     - Both shadow banks face the last band, while the combiner that writes them sits in band 2, so about 150 write pins take a 2.0 to 2.4 mm route through the opening instead of 0.4 mm (estimate 4.7 ns against a 5.9 ns budget at the macro inputs).
+     - None yet. The route fits by estimate, and a write register at the shadow pins is the fix if routed timing misses.
+     - Routed timing at the slow corner (open until run)
+   * - R16
+     - low
+     - Row 1 leaves a strip about 80 um wide beside it, whose Metal1 rails reach the grid only through TopMetal1 straps. A strap pitch that misses the strip leaves its cells unpowered.
+     - None yet. A placement blockage over the strip, or a strap offset that puts both supplies inside it, if the grid check finds a cell unconnected.
+     - Power-grid check of the placed and routed design (open until run)
+   * - R17
+     - low
+     - The macro clock lead was measured against the mean register arrival of the whole die, while the read budget holds against the register at each macro's pins. A pin register clocked 0.4 ns before the mean would fail the 512x32 read.
+     - Read and macro input paths are judged by their own slack after the tree, not by the lead alone.
+     - Timing after the clock tree: every bank read path is inside the reported setup slack of the clock-tree stage (runs/clock_tree.rst)

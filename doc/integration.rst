@@ -2,7 +2,7 @@
 malatya-vpc integration notes
 =============================
 
-``malatya_vpc`` is one flat hard block, IHP SG13G2, with one clock and one reset. It sits between the estimation memory, whose link enters on the west edge, and the precoder, whose coefficient store takes the output link on the east edge. Its ports and their rules are specified in doc/interface.rst, and its function, floorplan and clocking in doc/plan.rst. The block is not signed off yet, and no view has been produced. Every size below is an estimate.
+``malatya_vpc`` is one flat hard block, IHP SG13G2, with one clock and one reset. It sits between the estimation memory, whose link enters on the west edge, and the precoder, whose coefficient store takes the output link on the east edge. Its ports and their rules are specified in doc/interface.rst, and its function, floorplan and clocking in doc/plan.rst. The block is not signed off yet, and no view has been delivered. The sizes below come from the trial synthesis at LANES = 8 (84,345 cells, runs/synthesis_trial.rst).
 
 Views
 =====
@@ -44,7 +44,7 @@ The Makefile builds every view from a clean checkout. Its target and output fold
 Outline and pins
 ================
 
-The outline is a rectangle with a core of about 2.56 x 1.97 mm and a margin of about 10 um to the die edge (estimate, fixed at RTL freeze). The exact size is in the LEF.
+The outline is a rectangle of 2222.40 x 1716.12 um, with a core of 2202.24 x 1693.44 um and a margin of 10.08 um in x and 11.34 um in y. The flow sizes the outline from each synthesized netlist for 62% utilization at 1.3:1, so the delivered outline may differ slightly from these trial figures, and the LEF gives the exact size.
 
 .. list-table::
    :header-rows: 1
@@ -54,15 +54,15 @@ The outline is a rectangle with a core of about 2.56 x 1.97 mm and a margin of a
      - Ports
      - Signal pins
      - Layer
-   * - West, lower half
+   * - West, whole edge
      - ``in_valid``, ``in_first``, ``in_cfg``, ``in_data[31:0]``, ``in_group[10:0]``, ``in_ready``
      - 47
      - Metal3
-   * - East, lower half
+   * - East, south end (about 105 um)
      - ``out_valid``, ``out_first``, ``out_last``, ``out_data[31:0]``, ``out_group[10:0]``, ``out_ready``, ``cfg_err``
      - 48
      - Metal3
-   * - South, west part
+   * - South, west 0.99 mm
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``bist_en``, ``bist_sel[3:0]``, ``bist_addr[8:0]``, ``bist_wdata[31:0]``, ``bist_we``, ``bist_re``, ``bist_rdata[31:0]``
      - 100
      - Metal2
@@ -71,7 +71,7 @@ The outline is a rectangle with a core of about 2.56 x 1.97 mm and a margin of a
      - 0
      -
 
-The exact pin positions are in the LEF. Signals inside the block use Metal1 to Metal5, and its supply straps Metal5 and TopMetal1. The chip routes nothing over the block below TopMetal2.
+The exact pin positions are in the LEF. Signals inside the block are routed on Metal2 to Metal5, and its supply uses Metal1 rails, Metal5 straps over the SRAM macros and TopMetal1 straps. The chip routes nothing over the block below TopMetal2.
 
 Clock and reset
 ===============
@@ -88,7 +88,7 @@ Output link rule
 Power
 =====
 
-The block's supply pins are vertical TopMetal1 straps, VDD and VSS, over the whole height of the block. The chip's horizontal TopMetal2 straps cross them and connect with vias at every crossing, and TopMetal2 over the block belongs to the chip. The macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to VDD and VSS inside the block.
+The block's supply pins are vertical TopMetal1 straps, VDD and VSS, 5.0 um wide every 100.8 um, over the whole height of the core. The chip's horizontal TopMetal2 straps cross them and connect with vias at every crossing, and TopMetal2 over the block belongs to the chip. The macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to VDD and VSS inside the block.
 
 The block holds its static IR drop to 3% per rail, VDD and VSS each, measured from its TopMetal1 pins (static IR drop: not yet run). The chip's own drop to those pins adds to it, so the chip's grid must keep its drop within the chip's share of the supply budget.
 
@@ -108,13 +108,13 @@ The SRAM macros are tested one at a time through the BIST ports:
 4. Write words with ``bist_we``, ``bist_addr`` and ``bist_wdata``, and read them with ``bist_re``. A read sampled at edge n appears on ``bist_rdata`` after edge n+3 and stays until the next read completes. Never raise ``bist_we`` and ``bist_re`` in one cycle.
 5. Keep both strobes low for one cycle, lower ``bist_en``, and keep them low for one more cycle.
 
-While ``bist_en`` is high, ``in_ready`` and ``out_valid`` stay low. BIST leaves arbitrary data in the banks, which is harmless because every bank word is written before it is read. Functional traffic can follow at once, starting with an ``in_first`` beat.
+``bist_en`` is registered inside the block, so ``in_ready`` and ``out_valid`` are low from the second edge after ``bist_en`` rises until the second edge after it falls. BIST leaves arbitrary data in the banks, which is harmless because every bank word is written before it is read. Functional traffic can follow at once, starting with an ``in_first`` beat.
 
 Known limits
 ============
 
-* Not signed off. Every size, timing and power figure is an estimate until its run is recorded in runs/.
-* ``LANES`` is planned at 8, which refreshes all 4,096 tones in 15.8 ms. If the trial synthesis forces 4, a refresh takes 31.7 ms.
+* Not signed off. Every timing and power figure is an estimate until its run is recorded in runs/.
+* ``LANES`` is 8, which refreshes all 4,096 tones in 15.8 ms.
 * The block reports nothing but ``cfg_err``, a pulse per erroneous group start. It has no status for idle, abandoned groups or dropped beats.
 * The engine does not check ``in_group``. It passes whatever number the source gives with ``in_first``.
 * An abandoned group (a new ``in_first`` before 512 matrix beats) never appears at the output, and the store keeps its previous coefficients for those tones.

@@ -7,7 +7,7 @@ The engine takes channel matrices and configuration words on a 32-bit valid/read
 Ports
 =====
 
-The top module is ``malatya_vpc``, with the parameter ``LANES`` = 8 (legal values 4 and 8). Every port but ``rst_n`` is timed against the single clock ``clk``. Budgets are external delays in the func mode, counted from the mean clock arrival at the block's registers. Every input is driven by ``sg13g2_buf_4``, every output carries 20 fF, and the minimum external delay is 0 ns. In the shift mode (40 ns) every port has half of the period.
+The top module is ``malatya_vpc``, with the parameter ``LANES`` = 8. The RTL also accepts 4, but the block is built at 8 only. Every port but ``rst_n`` is timed against the single clock ``clk``. Budgets are external delays in the func mode, counted from the mean clock arrival at the block's registers. Every input is driven by ``sg13g2_buf_4``, every output carries 20 fF, and the minimum external delay is 0 ns. In the shift mode (40 ns) every port has half of the period.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +179,7 @@ Once ``out_valid`` is high, the beat stays on the east port unchanged until it t
 
 ``out_ready`` must not depend on ``out_valid``. A low ``out_ready`` stops the whole engine one cycle later, its input included, so ``out_valid`` can rise only after ``out_ready`` has been high. A sink that waits for ``out_valid`` before it raises ``out_ready`` would never see a beat. A sink may lower ``out_ready`` whenever it cannot take data.
 
-``in_ready`` is low while ``rst_n`` is low and until the synchronized release, and while ``bist_en`` is high. It also falls one cycle after the engine stalls on a low ``out_ready``, and whenever the engine cannot take another beat. The latter is normal at full input rate, because a tone arrives in 256 cycles and takes 512 to process at LANES = 8. ``out_valid`` is low while ``rst_n`` is low, until the release, and while ``bist_en`` is high.
+``in_ready`` is low while ``rst_n`` is low and until the synchronized release, and in BIST mode (see BIST below). It also falls one cycle after the engine stalls on a low ``out_ready``, and whenever the engine cannot take another beat. The latter is normal at full input rate, because a tone arrives in 256 cycles and takes 512 to process at LANES = 8. ``out_valid`` is low while ``rst_n`` is low, until the release, and in BIST mode.
 
 Input beats
 ===========
@@ -283,6 +283,8 @@ BIST
 
 With ``bist_en`` high, a cycle with ``bist_we`` = 1 writes ``bist_wdata`` to word ``bist_addr`` of the selected macro, and a cycle with ``bist_re`` = 1 reads that word. Data read with ``bist_re`` sampled at edge n appears on ``bist_rdata`` after edge n+3 and stays until the next read completes. Accesses may follow each other in every cycle.
 
+``bist_en`` is registered inside the block before it acts, so both links follow it two edges late. With ``bist_en`` first sampled high at edge n, ``in_ready`` is low after edge n+1, and from edge n+1 on no new beat is put on the east port, so ``out_valid`` is low once the beat on the port, if any, has transferred. A beat offered at edge n or n+1 still transfers on the west link, so the source must have stopped before ``bist_en`` rises. After ``bist_en`` is first sampled low at edge m, ``in_ready`` and ``out_valid`` can rise again after edge m+1.
+
 Where requests meet
 ===================
 
@@ -317,7 +319,7 @@ Where requests meet
    * - Reset while beats flow on both links
      - ``in_ready`` and ``out_valid`` fall with ``rst_n``, so no beat transfers during reset. Every group inside the engine is lost, and a group being sent never gets its ``out_last``. After the release a group start is due, and the source may go on in mid-group. The first transfer can take place in the first cycle after ``in_ready`` rises, and the next output group begins with ``out_first`` and its own ``out_group``
    * - BIST against functional traffic
-     - ``bist_en`` may be raised only while the engine is drained: every complete group sent in has left with its ``out_last``, and the input stopped at a group boundary, or the engine has been reset since. While ``bist_en`` is high neither link transfers. No access is allowed in the cycle before or after a change of ``bist_en``
+     - ``bist_en`` may be raised only while the engine is drained: every complete group sent in has left with its ``out_last``, and the input stopped at a group boundary, or the engine has been reset since. From two edges after ``bist_en`` rises until two edges after it falls neither link transfers. No access is allowed in the cycle before or after a change of ``bist_en``
    * - ``bist_we`` and ``bist_re`` in one cycle
      - Not allowed, because both address one word and the macro does not resolve a read and a write of one word. An assertion fires in simulation
    * - BIST read in the cycle after a write of the same word

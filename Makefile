@@ -10,12 +10,12 @@ REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_CELLS := $(REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 BANK_LEFS := $(REFS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(REFS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(PNR_SETUP)
 STAGE := python3 flow/stage.py
 export FLOW_THREADS := $(THREADS)
 export PYTHONDONTWRITEBYTECODE := 1
 
-.PHONY: all synth floorplan place picture check-floorplan early ci-flow
+.PHONY: all synth floorplan place cts grt route picture check-floorplan early ci-flow
 
 all: place
 
@@ -38,9 +38,45 @@ floorplan: synth
 place: floorplan
 	$(STAGE) place --folder $(BUILD)/place \
 		--inputs $(BUILD)/floorplan/floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
-			flow/scan_chains.py flow/clock_gates.tcl flow/route_layers.tcl \
+			flow/scan_chains.py flow/clock_gates.tcl flow/run_enable.tcl flow/bank_reads.tcl flow/band_fences.tcl \
+			flow/route_layers.tcl \
 		--outputs $(BUILD)/place/place.def -- \
 		env FLOW_FLOORPLAN=$(BUILD)/floorplan/floorplan.def FLOW_OUT=$(BUILD)/place $(PNR) flow/place.tcl
+
+# CLOCK TREE AND ITS REPAIR
+cts: place
+	$(STAGE) cts --folder $(BUILD)/cts \
+		--inputs $(BUILD)/place/place.def $(FLOW_COMMON) flow/cts.tcl flow/clock_report.tcl \
+		--outputs $(BUILD)/cts/cts.def -- \
+		env FLOW_PLACE=$(BUILD)/place/place.def FLOW_OUT=$(BUILD)/cts $(PNR) flow/cts.tcl
+
+# GLOBAL ROUTE, ITS REPAIR AND ANTENNAS
+grt: cts
+	$(STAGE) grt --folder $(BUILD)/grt \
+		--inputs $(BUILD)/cts/cts.def $(FLOW_COMMON) flow/grt.tcl flow/route_layers.tcl flow/clock_report.tcl \
+		--outputs $(BUILD)/grt/grt.def -- \
+		env FLOW_CTS=$(BUILD)/cts/cts.def FLOW_OUT=$(BUILD)/grt $(PNR) flow/grt.tcl
+
+# DETAILED ROUTE, HAND-OFF NETLIST AND DEF, GDS AND PICTURE
+FINAL := $(BUILD)/final
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(BANK_LEFS)
+STREAM_GDS := $(REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(REFS)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(REFS)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+route: grt
+	$(STAGE) route --folder $(BUILD)/route \
+		--inputs $(BUILD)/grt/grt.def $(FLOW_COMMON) $(PNR_ROUTED_REPAIR) flow/route.tcl flow/route_layers.tcl \
+			flow/clock_report.tcl \
+		--outputs $(BUILD)/route/route.def $(FINAL)/malatya_vpc.def $(FINAL)/malatya_vpc.v -- \
+		env FLOW_GRT=$(BUILD)/grt/grt.def FLOW_OUT=$(BUILD)/route FLOW_FINAL=$(FINAL) $(PNR) flow/route.tcl
+	$(STAGE) gds --folder $(BUILD)/gds \
+		--inputs $(FINAL)/malatya_vpc.def flow/gds.py $(STREAM_LEFS) $(STREAM_GDS) $(PLATFORM_DIR)/sg13g2.map \
+		--outputs $(FINAL)/malatya_vpc.gds -- \
+		$(STREAM) -rd def=$(FINAL)/malatya_vpc.def -rd out=$(FINAL)/malatya_vpc.gds -rd map=$(PLATFORM_DIR)/sg13g2.map \
+			-rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -r flow/gds.py
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/malatya_vpc.def PICTURE_PNG=$(FINAL)/malatya_vpc.png \
+		PICTURE_POWER=false PICTURE_WIDTH=1000 $(VIEWER) flow/picture.tcl
 
 picture: place
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/place.def PICTURE_PNG=$(BUILD)/place/place.png \
@@ -56,3 +92,27 @@ early: place
 	signoff run signoff/malatya_vpc.toml --early $(BUILD)/place/place.def
 
 ci-flow: place check-floorplan early
+
+# NETLIST CHECKS
+CHECKS := build/checks
+RESET_NETLIST ?= $(BUILD)/synth/synth.v
+SCAN_DEF ?= $(BUILD)/place/place.def
+POWER_NETLIST ?= $(BUILD)/synth/synth.v
+POWER_SPEF ?=
+.PHONY: check-reset-x check-scan-shift check-idle-power netlist-checks
+
+check-reset-x: synth
+	NETLIST_SIM=$(NETLIST_SIM) scripts/check_reset_x.sh $(RESET_NETLIST) $(CHECKS)/reset_x
+
+check-scan-shift: place
+	NETLIST_SIM=$(NETLIST_SIM) scripts/check_scan_shift.sh $(SCAN_DEF) $(BUILD)/place/scan_chains.txt $(CHECKS)/scan_shift
+
+check-idle-power: synth
+	python3 scripts/idle_power.py $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sim $(NETLIST_SIM) --work $(CHECKS)/idle_power
+
+netlist-checks: check-reset-x check-scan-shift check-idle-power
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/ci.sh

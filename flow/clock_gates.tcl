@@ -1,6 +1,6 @@
 # UNIT CLOCK GATES
 # Each core unit's gate is moved beside the clock pin, so that its gated tree starts at the root; the
-# gates of the banks stay beside their macros.
+# gates of the banks stay beside their macros, and those named in the settings beside their registers.
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 set pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -18,7 +18,8 @@ foreach inst [$block getInsts] {
     foreach iterm [$gated getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} { set drives_macro 1 }
     }
-    if {!$drives_macro} { lappend unit_gates $inst }
+    set unit [lindex [split [string map {\\ ""} [$inst getName]] .] 0]
+    if {!$drives_macro && $unit ni $gates_beside_registers} { lappend unit_gates $inst }
 }
 
 set column 0

@@ -24,9 +24,16 @@ foreach master $macro_masters {
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dfrbp*
     sg13g2_sdfrbp_* sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_*}
 
+# Options of the layout tool that no OpenROAD command sets stand in a file of their own, which is read
+# once a design is loaded.
+proc tool_setup {} {
+    if {[info exists ::env(FLOW_TOOL_SETUP)]} { uplevel #0 [list source $::env(FLOW_TOOL_SETUP)] }
+}
+
 # Read a stage's database and the constraints that the flow times it with.
 proc read_stage {def} {
     read_def $def
+    tool_setup
     read_flow_sdc
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
@@ -39,13 +46,18 @@ proc read_flow_sdc {} {
     source $::platform/setRC.tcl
 }
 
-# Before the tree, the banks and the gates that clock them are timed with the planned advance.
-proc plan_bank_skew {} {
+proc bank_clock_pins {} {
     set pins {}
     foreach inst [get_cells -hierarchical *] {
         if {![get_property $inst is_memory]} continue
         foreach pin [get_pins -of_objects $inst -filter "is_clock == 1"] { lappend pins $pin }
     }
+    return $pins
+}
+
+# Before the tree, the banks and the gates that clock them are timed with the planned advance.
+proc plan_bank_skew {} {
+    set pins [bank_clock_pins]
     foreach gate [get_cells -hierarchical * -filter "ref_name == sg13g2_slgcp_1"] {
         set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
         foreach load [get_pins -of_objects $gated -filter "direction == input"] {
@@ -59,7 +71,62 @@ proc plan_bank_skew {} {
     puts "clock: [llength $pins] bank and bank gate clock pins advanced by $::bank_clock_advance ns"
 }
 
+# Hold into the banks is repaired with a margin, since their hold times at the slow corner are large
+# and their models coarse.
+proc plan_bank_hold {} {
+    set_clock_uncertainty -hold $::bank_hold_uncertainty [bank_clock_pins]
+}
+
+# Behind the tree, the port delays count from the mean clock arrival at the registers.
+proc read_tree_stage {def} {
+    set ::clock_tree_built 1
+    read_stage $def
+    plan_bank_hold
+}
+
+# Setup and hold of every corner, the worst paths and the area, into the stage's folder.
+proc report_stage {name} {
+    set reports $::env(FLOW_OUT)
+    set summary [open $reports/${name}_timing.txt w]
+    foreach corner {slow fast} {
+        foreach {check side} {setup max hold min} {
+            set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+            set worst 0.0
+            set total 0.0
+            foreach path $paths {
+                set slack [get_property $path slack]
+                set worst [expr {min($worst, $slack)}]
+                set total [expr {$total + $slack}]
+            }
+            puts $summary [format "%-5s %-6s wns %7.3f ns  tns %9.2f ns  failing %d" $corner $check $worst $total [llength $paths]]
+        }
+    }
+    close $summary
+    set failing [open $reports/${name}_failing.txt w]
+    foreach {corner side} {slow max slow min fast min} {
+        foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+            puts $failing [format "%s %s %7.3f %s -> %s" $corner $side [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    close $failing
+    report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/${name}_setup_paths.txt
+    report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/${name}_hold_paths.txt
+    report_design_area > $reports/${name}_area.txt
+}
+
+# Supply pins of every cell, the fillers and the cells that repair adds included.
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
 proc save_stage {name} {
+    connect_supplies
     write_def $::env(FLOW_OUT)/$name.def
     write_db $::env(FLOW_OUT)/$name.odb
 }

@@ -4,4 +4,4 @@ LANES ?= 8
 
 # BUILD
 BUILD ?= build/flow
-THREADS ?= 4
+THREADS ?= 8

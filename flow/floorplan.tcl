@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_verilog $::env(FLOW_NETLIST)
 link_design malatya_vpc
+tool_setup
 read_flow_sdc
 
 # PLAN
@@ -38,6 +39,30 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach box $macro_gaps {
     create_blockage -region $box
+}
+
+# The gaps are closed to routing below Metal5 as well. A gap holds a few tracks only, which the router
+# soon fills, so wires from one band to the next go round the macros through the west opening; with the
+# gaps closed, the estimates of placement and repair take the same way.
+set tech [ord::get_db_tech]
+set scale [$block getDbUnitsPerMicron]
+set closed [lmap box $macro_gaps { lmap value $box { expr {round($value * $scale)} } }]
+
+# So is the margin between the core's east edge and the die's, beside the rows that stand inside the core,
+# which would be the only way across them east of the west opening.
+set core [$block getCoreArea]
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] < [$core xMax] - $scale || [$box yMax] >= [$core yMax] || [$box yMin] <= [$core yMin]} continue
+    lappend closed [list [$core xMax] [$box yMin] [$die xMax] [$box yMax]]
+}
+
+foreach corners $closed {
+    foreach layer {Metal1 Metal2 Metal3 Metal4} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] {*}$corners
+    }
 }
 
 # PINS

@@ -6,21 +6,28 @@ set site CoreSite
 
 # Macro rows from north to south: orientation, then the macros from west to east. The first row stands
 # at the north edge, and the last at the south edge unless it is paired. Every row ends at the east edge
-# of the core, so the channel west of the paired rows carries the broadcast, the normalizer's writes and
-# the result bus between the bands.
-set macro_row_1 {R0 lane_0 lane_1 lane_2}
-set macro_row_2 {MX row_bank lane_3 lane_4}
-set macro_row_3 {R0 lane_5 lane_6 lane_7}
-set macro_row_4 {MX shadow_0 shadow_1}
+# of the core, and the paired rows hold two macros each, so the opening west of them carries the front
+# end, the broadcast and the crossings between the bands. The lane results shift from lane 7 down to
+# lane 0 and on into the combiner, so the lanes follow that chain: 7 to 4 round the north band, down the
+# opening to 3, round the middle band to 0, and the combiner at the opening above the shadow banks.
+set macro_row_1 {R0 lane_4 lane_5 lane_6}
+set macro_row_2 {MX row_bank lane_7}
+set macro_row_3 {R0 lane_3 lane_2}
+set macro_row_4 {MX lane_0 lane_1}
+set macro_row_5 {R0 shadow_0 shadow_1}
 set macro_pair_1 {2 3}             ;# rows that stand back to back
+set macro_pair_2 {4 5}
 set macro_gap 4.8                  ;# between the macros of a row
 set macro_back_gap 7.56            ;# between paired rows
 set macro_halo 4.0                 ;# keep-out around every macro
 set west_channel_min 40.0          ;# narrowest channel west of the paired rows
 set band_height_min 120.0          ;# logic band beside a row of macro pins
 
-# Units of each band from north to south; all others fill the last band.
-set band_units_1 {g_lane[0] g_lane[1] g_lane[2] g_lane[3] g_lane[4] u_array u_row_bank}
+# Units of each band from north to south; the west units take the opening west of the pairs, and all
+# others fill the last band.
+set band_units_1 {g_lane[4] g_lane[5] g_lane[6] g_lane[7] u_array u_row_bank}
+set band_units_2 {g_lane[0] g_lane[1] g_lane[2] g_lane[3] u_combine}
+set west_units {u_in_link u_cfg u_recip u_norm}
 
 # PINS
 set pins_west {in_valid in_first in_cfg in_data* in_group* in_ready}
@@ -45,7 +52,28 @@ set scan_flops {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_
 set bank_clock_advance 0.7
 
 # PLACE
+# The BIST gate's enable comes straight from the bist_en port with half the period, which a gate at the
+# root, clocked early, cannot give; it stays beside its registers.
+set gates_beside_registers {u_bist}
+set wide_bank RM_IHPSG13_2P_512x32_c2_bm_bist
+set read_fence_depth 40.0          ;# um of the strip beside a wide bank's pins that holds its read registers
 set place_density 0.5
 set max_wire_length 500            ;# um between repeaters; the BIST read nets cross the die
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
+
+# CLOCK TREE
+# The cells' fanout limit of 8 holds on clock nets too, so no leaf cluster is larger. The tree builder
+# lands the banks about 0.1 ns short of the advance that it is given.
+set cts_cluster_size 8
+set bank_tree_advance 0.8
+set bank_hold_uncertainty 0.15    ;# the clock's 0.05 ns and a margin of 0.1 ns at the bank pins
+
+# GLOBAL ROUTE
+# Sign-off extracts the slow corner with the maximum RC, so long nets keep some slew and load in hand.
+set slew_margin 20                 ;# percent of the slew limits
+set cap_margin 20                  ;# percent of the capacitance limits
+set antenna_margin 10              ;# percent kept below the antenna ratios
+
+# DETAILED ROUTE
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

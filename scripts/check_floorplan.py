@@ -14,6 +14,7 @@ ORIENTATIONS = {"R0": "N", "MX": "FS"}
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 PASS_THROUGH = {"sg13g2_buf_": "X", "sg13g2_dlygate": "X", "sg13g2_inv_": "Y"}
 TOLERANCE = 0.005
+PIN_SIDE_DEPTH = 20.0
 
 
 def unescape(name):
@@ -172,7 +173,7 @@ def main():
             order.append((number, min(boxes[n][1] for n in present), max(boxes[n][3] for n in present), present))
     faults = []
     for (number, low, high, names), (_, next_low, next_high, _) in zip(order, order[1:]):
-        if next_high > low + TOLERANCE and number != 2:
+        if next_high > low + TOLERANCE:
             faults.append(f"row {number + 1} reaches above row {number}")
         for name, following in zip(names, names[1:]):
             if boxes[following][0] < boxes[name][2] - TOLERANCE:
@@ -189,6 +190,25 @@ def main():
         if any(round(value * 1000) % 5 for value in box[:2]):
             faults.append(f"{name} is off the manufacturing grid")
     report.check("macro rows", not faults, "; ".join(faults[:5]) or "north to south, west to east, inside the core")
+
+    # Every macro's pins face a logic band: the strip beyond its pin edge lies in the core and is free of
+    # other macros. The pins are on the lower edge of the LEF view, so R0 faces south and MX north.
+    facing = []
+    for name, box in boxes.items():
+        orient = components[name][4]
+        if orient == "N":
+            strip = (box[0], box[1] - PIN_SIDE_DEPTH, box[2], box[1])
+        elif orient == "FS":
+            strip = (box[0], box[3], box[2], box[3] + PIN_SIDE_DEPTH)
+        else:
+            facing.append(f"{name} is {orient}, not R0 or MX")
+            continue
+        if strip[1] < core[1] - TOLERANCE or strip[3] > core[3] + TOLERANCE:
+            facing.append(f"{name} faces the core edge")
+        blockers = [other for other, other_box in boxes.items() if other != name and overlaps_halo(strip, other_box, 0.0)]
+        if blockers:
+            facing.append(f"{name} faces {blockers[0]}")
+    report.check("macro pins", not facing, "; ".join(facing[:4]) or f"every macro faces a logic band within {PIN_SIDE_DEPTH:.0f} um")
 
     # KEEP-OUTS
     halo = config["macro_halo"]
@@ -320,7 +340,7 @@ def main():
     report.check("layers", not layer_faults, "; ".join(layer_faults) or
                  f"signals {config['signal_layers']}, grid on {', '.join(sorted(design['supply_layers']))}")
 
-    print(f"{report.failures} of 9 checks failed" if report.failures else "floorplan and scan targets met")
+    print(f"{report.failures} of 10 checks failed" if report.failures else "floorplan and scan targets met")
     return 1 if report.failures else 0
 
 

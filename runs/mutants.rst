@@ -1,0 +1,42 @@
+Mutants
+=======
+
+Runs: ``signoff run --only coverage,mutants`` on the RTL of commit a36d1c7, first with the eleven bench runs of that commit, then with the twelve runs and the regenerated cases of commit aefb108. The draw is the same in both, because the RTL did not change.
+
+The first run caught 24 of 30 mutants over all modules, under the bar of 26, and 19 of 20 in control logic::
+
+    fail all: 80 % (at least 85), 24 of 30 caught
+    survivor 0:  u_combine.offset_addr_q[2] inverted in 'if (run & pick_valid_q) begin'
+    survivor 23: u_combine.pick_diag_q stuck at 0 in 'if (run & pick) begin'
+    survivor 24: u_array first2_q, 'else if (run)' stuck at 1
+    survivor 27: u_recip m_q[11] stuck at 0 in 'm_q[16:1] == 16'hFFFF'
+
+Survivors 0, 23 and 24 change what a register does while ``run`` is low. Every core register sits behind a unit clock gate that closes while ``run`` is low, so in normal operation the register is not clocked at all and its own enable is never tested. The gates are only a power saving, and ``test_mode`` holds them open, so we added a bench run with ``test_mode`` = 1 and random stalls on both links (``+test=stalls +seed=3 +gates=open``). Three copies of the RTL in which one group of registers ignores ``run`` pass every other run and fail this one. Survivor 27 is the saturation of the normalized squared magnitude when it rounds up to one. No case had such a diagonal, so the zerodiag and saturate cases now contain 24 of them, found by search in the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+     - Coverage (lines, branches)
+   * - a36d1c7, eleven bench runs
+     - 24 of 30
+     - 19 of 20
+     - passed
+   * - aefb108, twelve bench runs
+     - 28 of 30
+     - 19 of 20
+     - 98.2%, 97.9%
+   * - 168b43a, new draw after the bank write registers and the result chain
+     - 27 of 30
+     - 18 of 20
+     - 98.2%, 98.0%
+
+Three mutants survive, and we found no test that can catch them, because none changes an output:
+
+* ``g_lane[6].u_lane.res_im_q[1]`` stuck at 0. The combiner adds the result register to the offset word, whose low 14 bits are ``14'h2000``, and shifts by 14. The sum's bits 0 to 12 can never carry into bit 14, so bits 0 to 12 of a result register never reach ``out_data``. The proof did not finish within its time.
+* ``u_norm.wr_col`` not reset. It is loaded at the same edge that sets the write valid, which reset clears, so no write ever uses a value from before reset.
+* ``s1_valid_q`` inverted in the normalizer's gate enable (control). Every register of the unit has an enable of its own that includes ``run`` and a term already in the gate enable, so the extra gate openings change nothing, and when the term matters the gate is held open by another.
+
+The RTL of commit 168b43a changed the draw. Its survivors are the result register bit of lane 6 again (``res_im_q[1]``, equivalent as above), a lane write decode bit (``wr_col[0]`` stuck at 1 in lane 5, whose extra write of column 4's entry at the same address is always overwritten by column 5 in the next cycle), the normalizer's gate term as above (control), and two mutants of the new result chain's shift counter (``shift_count_q[2]`` stuck at 0 in lane 2 and ``shift_q`` stuck at 1 in lane 7, control). The last two keep shifting zeros after the collection and keep the lane's clock gate open, which changes power but no output. The bench cannot see a gate enable, so they are left to the idle power check, which was not run on that netlist.

@@ -1,0 +1,68 @@
+Runs
+====
+
+One row a run that decided something. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own timing unless the row says sign-off. Area is cell area without fill, macros apart (1.222 mm2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL / flow
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - trial synthesis
+     - a36d1c7
+     - synthesis (84,345 cells)
+     - -1.63 (estimate)
+     -
+     -
+     -
+     -
+     - 1.090
+     - synthesis_trial.rst
+   * - four rows as planned
+     - a36d1c7
+     - placement
+     - +0.14
+     - 0
+     -
+     - 17,053 edges short
+     -
+     -
+     - floorplan_rows.rst
+   * - two pairs flush east
+     - a36d1c7
+     - placement
+     - +0.21
+     - 0
+     -
+     - none short
+     -
+     -
+     - floorplan_rows.rst
+   * - so_route3 (sign-off)
+     - 168b43a / 573b121
+     - detailed route, GDS
+     - -4.418
+     - -267.5
+     - +0.089
+     - none
+     - 0
+     - 1.361
+     - first_route.rst
+   * - so_layout1 (sign-off)
+     - b104390 / ab0f0fc
+     - detailed route, GDS
+     - -4.158
+     - -71.4
+     - +0.019
+     - none
+     - 0
+     - 1.398
+     - route_bist_registers.rst

@@ -16,7 +16,7 @@ malatya-vpc is the precoder coefficient engine of a 16-line VDSL2 vectoring proc
 | Placed timing, 5% of the period | WNS at least -0.38 ns | +0.21 ns | placement, runs/floorplan_rows.rst |
 | Throughput | at most 512 cycles a tone (LANES = 8) | 512 | bench run workload, CI at ab0f0fc |
 | Stall | no beat lost or repeated | every beat once and bit-exact under random and single-cycle `out_ready` pulses, also with every clock gate held open | bench runs stalls (seeds 1 to 3) |
-| Idle power | idle at most 15% of sustained | 3.80% (estimate: clock-tree netlist of commit 168b43a's predecessor, no parasitics) | idle power check on the clock-tree netlist |
+| Idle power | idle at most 15% of sustained | 6.88% (7.905 of 114.936 mW of standard-cell power) | idle power check on the routed netlist of commit ab0f0fc with the typical-corner parasitics of so_layout1 |
 | Outline | rectangle about 1.3:1, 62% at the start | core 2225.28 x 1708.56 um (1.302:1), 62.0%; die 2245.44 x 1731.24 um | floorplan check, CI at ab0f0fc |
 | Pins | input west, output east, clock, reset, scan and BIST south | 195 pins on their edges | floorplan check |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, no wire on TopMetal2 | floorplan check, sign-off routing |
@@ -25,6 +25,8 @@ malatya-vpc is the precoder coefficient engine of a 16-line VDSL2 vectoring proc
 | Size | about 105,000 cells (estimate) | 86,798 synthesized, 104,351 placed without fill | synthesis and sign-off so_layout1 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | CI at ab0f0fc |
 | Coverage | 90% of lines and branches | 98.2% and 98.0% | CI at ab0f0fc |
+| Four-state reset check | no control output unknown after reset | fails: `scan_out[6:0]` unknown, chains end on registers without reset | reset check on the routed netlist of commit ab0f0fc |
+| Scan shift | a pattern through each of eight chains | passes, chains of 1,011 and 1,012 flops | scan shift check on the routed layout of commit ab0f0fc |
 | Macro clock ahead of registers | about 0.7 ns | 0.68 to 0.78 ns at slow | clock report of the routed layout |
 
 ## Using the repository

@@ -347,7 +347,7 @@ module vpc_array #(
   end
 
   // STEP TAGS
-  // The tags are taken at the last issue of a step and hold for 16 cycles, as long as the lane results.
+  // The tags are taken at the last issue of a step and hold for 16 cycles, longer than the collection of its results.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       step_odd_q <= 1'b0;

@@ -181,7 +181,7 @@ module malatya_vpc_tb;
     end
   end
 
-  // HELPERS
+  // TASKS
   function automatic int unsigned shuffle(int unsigned state);
     int unsigned next;
     next = state;

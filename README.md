@@ -29,11 +29,20 @@ malatya-vpc is the precoder coefficient engine of a 16-line VDSL2 vectoring proc
 | Scan shift | a pattern through each of eight chains | passes, chains of 1,011 and 1,012 flops | scan shift check on the routed layout of commit ab0f0fc |
 | Macro clock ahead of registers | about 0.7 ns | 0.68 to 0.78 ns at slow | clock report of the routed layout |
 
+## Open
+
+- Setup at the slow corner: the BIST read multiplexer gathers eleven bank registers across the die in one cycle (-4.158 ns); the next fix is an OR gather with a select registered at each bank. Recovery of the reset into lane 2's write registers (-0.855 ns), and slew on the same long nets.
+- The four-state reset check fails on `scan_out[6:0]`, because seven chains end on registers without reset.
+- Not run yet: the whole sign-off (DRC, LVS, grid, IR drop, power, equivalence, gate-level simulation, crossings, structure), the equivalence proof of the routed netlist, the hand-off views beyond DEF, netlist and GDS.
+- The RTL is not frozen, so the outline still follows the synthesized area.
+
+Records of every run that decided something are in runs/, with runs/table.rst as the index.
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks of every landing (the test command; `.ci/run` calls it): function checks, model self-test, the flow at full size through placement, the floorplan and scan targets, early sign-off on the placed DEF |
+| `make ci` | The checks of every landing (the test command; `.ci/run` calls it): function checks with coverage and mutants, model self-test, the flow at full size through detailed routing and GDS, the floorplan and scan targets, early sign-off on the placed DEF, and sign-off of placement, routing, clocks, slack and electrical against signoff/pending |
 | `make synth`, `make floorplan`, `make place` | Synthesis, floorplan with power grid and scan flops, placement with scan chains |
 | `make cts`, `make grt`, `make route` | Clock tree, global route, detailed route with the hand-off DEF, netlist, GDS and picture |
 | `make check-floorplan` | Floorplan and scan targets on the placed design |

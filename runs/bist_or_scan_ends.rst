@@ -3,7 +3,7 @@ Trial: BIST read OR and chains ending on reset registers (not adopted)
 
 Runs: ``make route`` on a trial branch from commit 8620471 with two changes, the BIST read words joined in an OR (each bank wrapper clears its word when another macro is read, so no select crosses the die) and scan chains cut only after a register with a reset, followed back from each flop's reset pin through the buffers and inverters of a repair to a tie cell. The function checks ran on the trial RTL.
 
-The bench passed all twelve runs and the mutant check passed (so_bor_mut), with a new control survivor in the wrapper's clear (``~bist_sel & bist_re`` inverted, which clears every word on every read and is caught only where the bench reads a macro after reading another one with an equal word). Of the 8,093 scan flops, 7,501 have a tied reset and 592 a real one, so every chain could end on a reset register.
+The bench passed all twelve runs and the mutant check passed (so_bor_mut), with one new control survivor in the wrapper's clear (``~bist_sel & bist_re`` inverted), which was not analysed further. Of the 8,093 scan flops, 7,501 have a tied reset and 592 a real one, so every chain could end on a reset register.
 
 The routed layout came out much worse in the flow's own timing, so the trial was not adopted and the layout of commit ab0f0fc stays the reference:
 

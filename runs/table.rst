@@ -66,3 +66,13 @@ One row a run that decided something. Slack is in ns at the slow corner (setup) 
      - 0
      - 1.398
      - route_bist_registers.rst
+   * - BIST OR and reset-ended chains (trial, not adopted)
+     - branch from 8620471
+     - detailed route
+     - -2.789
+     - -771.5
+     - 0.000
+     - none
+     - 
+     - 
+     - bist_or_scan_ends.rst

@@ -15,6 +15,7 @@
     "rtl/vpc_lane.sv",
     "rtl/vpc_combine.sv",
     "rtl/vpc_out_link.sv",
+    "rtl/vpc_bist_join.sv",
     "rtl/vpc_bist.sv",
     "rtl/malatya_vpc.sv"
   ],

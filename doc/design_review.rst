@@ -48,7 +48,7 @@ The last column names the run that covers each row. Layout rows stay open until 
    * - R7
      - medium
      - BIST needs the engine idle, when every unit gate is closed, so BIST writes are never clocked. With ``bist_we`` and ``bist_re`` together on one address the macro's read is undefined.
-     - The selected macro's gate and pin registers follow ``bist_en`` and the select, not ``run``. ``BIST_CLK`` takes the same clock as ``CLK``. Write and read are never in one cycle (assertion), and the read latency is fixed at three edges.
+     - The selected macro's gate and pin registers follow ``bist_en`` and the select, not ``run``. ``BIST_CLK`` takes the same clock as ``CLK``. Write and read are never in one cycle (assertion), and the read latency is fixed and stated in the specification.
      - Bench run bist
    * - R8
      - high

@@ -40,21 +40,36 @@ module malatya_vpc #(
 
   localparam int PASS_BITS = (LANES == 8) ? 1 : 2;
 
-  logic rst_sync_n;
+  // RESET BRANCHES
+  localparam int RST_STALL = 0;
+  localparam int RST_IN_LINK = 1;
+  localparam int RST_CFG = 2;
+  localparam int RST_RECIP = 3;
+  localparam int RST_NORM = 4;
+  localparam int RST_BIST = 5;
+  localparam int RST_ARRAY = 6;
+  localparam int RST_COMBINE = 7;
+  localparam int RST_OUT_LINK = 8;
+  localparam int RST_LANE = 9;
+  localparam int RST_BRANCHES = RST_LANE + LANES;
+
+  logic [RST_BRANCHES-1:0] rst_branch_n;
   logic run;
   logic bist_active;   // bist_en after its port register
 
   // RESET AND STALL
-  vpc_reset_sync u_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_sync_n)
+  vpc_reset_sync #(
+    .BRANCHES (RST_BRANCHES)
+  ) u_reset_sync (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .rst_branch_n (rst_branch_n)
   );
 
   vpc_stall u_stall (
     .clk       (clk),
-    .rst_n     (rst_sync_n),
+    .rst_n     (rst_branch_n[RST_STALL]),
     .out_ready (out_ready),
     .run       (run)
   );
@@ -74,7 +89,7 @@ module malatya_vpc #(
 
   vpc_in_link u_in_link (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (rst_branch_n[RST_IN_LINK]),
     .run        (run),
     .test_mode  (test_mode),
     .bist_en    (bist_active),
@@ -97,7 +112,7 @@ module malatya_vpc #(
 
   vpc_cfg u_cfg (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (rst_branch_n[RST_CFG]),
     .run        (run),
     .test_mode  (test_mode),
     .beat_valid (beat_valid),
@@ -133,7 +148,7 @@ module malatya_vpc #(
 
   vpc_recip u_recip (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (rst_branch_n[RST_RECIP]),
     .run         (run),
     .test_mode   (test_mode),
     .start       (recip_start),
@@ -151,7 +166,7 @@ module malatya_vpc #(
 
   vpc_norm u_norm (
     .clk            (clk),
-    .rst_n          (rst_sync_n),
+    .rst_n          (rst_branch_n[RST_NORM]),
     .run            (run),
     .test_mode      (test_mode),
     .beat_valid     (beat_valid),
@@ -196,12 +211,16 @@ module malatya_vpc #(
   logic [31:0]            bist_row_rdata;
   logic [31:0]            bist_shadow_rdata_0;
   logic [31:0]            bist_shadow_rdata_1;
+  logic                   bist_join_enable;
+  logic [31:0]            bist_join_north;
+  logic [31:0]            bist_join_middle;
+  logic [31:0]            bist_join_south;
 
   vpc_bist #(
     .LANES (LANES)
   ) u_bist (
     .clk            (clk),
-    .rst_n          (rst_sync_n),
+    .rst_n          (rst_branch_n[RST_BIST]),
     .test_mode      (test_mode),
     .bist_en        (bist_en),
     .bist_sel       (bist_sel),
@@ -218,10 +237,10 @@ module malatya_vpc #(
     .macro_re       (bist_macro_re),
     .macro_addr     (bist_macro_addr),
     .macro_wdata    (bist_macro_wdata),
-    .lane_rdata     (bist_lane_rdata),
-    .row_rdata      (bist_row_rdata),
-    .shadow_rdata_0 (bist_shadow_rdata_0),
-    .shadow_rdata_1 (bist_shadow_rdata_1)
+    .join_enable    (bist_join_enable),
+    .join_north     (bist_join_north),
+    .join_middle    (bist_join_middle),
+    .join_south     (bist_join_south)
   );
 
   // ROW BANK
@@ -234,6 +253,7 @@ module malatya_vpc #(
 
   vpc_sram_bank u_row_bank (
     .clk        (clk),
+    .rst_n      (rst_branch_n[RST_ARRAY]),
     .test_mode  (test_mode),
     .a_en       (row_wr_en),
     .a_addr     (row_wr_addr),
@@ -270,7 +290,7 @@ module malatya_vpc #(
     .LANES (LANES)
   ) u_array (
     .clk            (clk),
-    .rst_n          (rst_sync_n),
+    .rst_n          (rst_branch_n[RST_ARRAY]),
     .run            (run),
     .test_mode      (test_mode),
     .tone_done      (tone_done),
@@ -330,7 +350,7 @@ module malatya_vpc #(
       .LANES (LANES)
     ) u_lane (
       .clk        (clk),
-      .rst_n      (rst_sync_n),
+      .rst_n      (rst_branch_n[RST_LANE + l]),
       .run        (run),
       .test_mode  (test_mode),
       .a_en       (wr_en & (wr_col % 4'(LANES) == 4'(l))),
@@ -371,7 +391,7 @@ module malatya_vpc #(
     .LANES (LANES)
   ) u_combine (
     .clk              (clk),
-    .rst_n            (rst_sync_n),
+    .rst_n            (rst_branch_n[RST_COMBINE]),
     .run              (run),
     .test_mode        (test_mode),
     .step_valid       (step_valid),
@@ -396,7 +416,7 @@ module malatya_vpc #(
   // OUTPUT LINK
   vpc_out_link u_out_link (
     .clk              (clk),
-    .rst_n            (rst_sync_n),
+    .rst_n            (rst_branch_n[RST_OUT_LINK]),
     .run              (run),
     .test_mode        (test_mode),
     .bist_en          (bist_active),
@@ -423,6 +443,36 @@ module malatya_vpc #(
     .bist_rdata_1     (bist_shadow_rdata_1)
   );
 
+  // BIST READ JOIN
+  // The upper lanes and the row bank face the north band, the lower lanes the middle band, and the
+  // shadow banks the south edge.
+  vpc_bist_join #(
+    .WORDS (LANES - LANES / 2 + 1)
+  ) u_join_north (
+    .clk    (clk),
+    .enable (bist_join_enable),
+    .words  ({bist_lane_rdata[LANES-1:LANES/2], bist_row_rdata}),
+    .joined (bist_join_north)
+  );
+
+  vpc_bist_join #(
+    .WORDS (LANES / 2)
+  ) u_join_middle (
+    .clk    (clk),
+    .enable (bist_join_enable),
+    .words  (bist_lane_rdata[LANES/2-1:0]),
+    .joined (bist_join_middle)
+  );
+
+  vpc_bist_join #(
+    .WORDS (2)
+  ) u_join_south (
+    .clk    (clk),
+    .enable (bist_join_enable),
+    .words  ({bist_shadow_rdata_1, bist_shadow_rdata_0}),
+    .joined (bist_join_south)
+  );
+
   // SCAN
   // The chains are stitched after placement, so the scan pins carry nothing here.
   logic [8:0] scan_unused;
@@ -433,7 +483,7 @@ module malatya_vpc #(
   // CHECKS
   // Every core gate and every functional SRAM access waits for run. BIST uses the macros' own test ports, so it is not checked here.
   // The front-end gates also open while the core is in reset, so that registers with nonzero reset values are cleared in simulation.
-  core_gates_hold: assert property (@(posedge clk) !rst_sync_n || run || !(u_in_link.u_gate.enable | u_cfg.u_gate.enable | u_recip.u_gate.enable | u_norm.u_gate.enable | u_array.u_gate.enable | u_combine.u_gate.enable | u_out_link.u_core_gate.enable));
+  core_gates_hold: assert property (@(posedge clk) !rst_branch_n[RST_IN_LINK] || run || !(u_in_link.u_gate.enable | u_cfg.u_gate.enable | u_recip.u_gate.enable | u_norm.u_gate.enable | u_array.u_gate.enable | u_combine.u_gate.enable | u_out_link.u_core_gate.enable));
 
   row_bank_hold: assert property (@(posedge clk) run || !(u_row_bank.a_en | u_row_bank.b_en));
 

@@ -24,10 +24,10 @@ module vpc_bist #(
   output logic                   macro_re,
   output logic [8:0]             macro_addr,
   output logic [31:0]            macro_wdata,
-  input  logic [LANES-1:0][31:0] lane_rdata,
-  input  logic [31:0]            row_rdata,
-  input  logic [31:0]            shadow_rdata_0,
-  input  logic [31:0]            shadow_rdata_1
+  output logic                   join_enable,     // words of the wrappers to the join registers
+  input  logic [31:0]            join_north,
+  input  logic [31:0]            join_middle,
+  input  logic [31:0]            join_south
 );
 
   localparam logic [3:0] SEL_ROW = 4'd8;
@@ -39,11 +39,10 @@ module vpc_bist #(
   logic [3:0]  port_sel_q;
   logic        port_we_q;
   logic        port_re_q;
+  logic        issue_q;         // read in the wrapper registers
   logic        read_q;          // macro read at this edge
-  logic [3:0]  read_sel_q;
   logic        word_valid_q;    // read data in the wrapper registers
-  logic [3:0]  word_sel_q;
-  logic [31:0] word_mux;
+  logic        join_valid_q;    // read data in the join registers
 
   // MODE REGISTER
   // bist_en is registered on the free clock before it opens the gate, because
@@ -62,7 +61,7 @@ module vpc_bist #(
   // CLOCK GATE
   vpc_clock_gate u_gate (
     .clk       (clk),
-    .enable    (port_en_q | read_q | word_valid_q),
+    .enable    (port_en_q | issue_q | read_q | word_valid_q | join_valid_q),
     .test_mode (test_mode),
     .gclk      (bist_clk)
   );
@@ -99,53 +98,33 @@ module vpc_bist #(
   assign macro_re = port_en_q & port_re_q;
 
   // READ TRACKING
-  // Each wrapper registers its read data at the macro pins one edge after
-  // the read, so the select follows the read by two edges.
+  // The wrappers register the controls one edge after the port registers, read the macro at the next
+  // edge and register its word one edge later.
   always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
+      issue_q <= 1'b0;
       read_q <= 1'b0;
-      read_sel_q <= 4'd0;
       word_valid_q <= 1'b0;
-      word_sel_q <= 4'd0;
+      join_valid_q <= 1'b0;
     end else begin
-      read_q <= macro_re;
-      read_sel_q <= port_sel_q;
+      issue_q <= macro_re;
+      read_q <= issue_q;
       word_valid_q <= read_q;
-      if (read_q) begin
-        word_sel_q <= read_sel_q;
-      end
+      join_valid_q <= word_valid_q;
     end
   end
 
-  // READ MUX
-  always_comb begin
-    word_mux = 32'd0;
-
-    for (int l = 0; l < LANES; l++) begin
-      if (word_sel_q == 4'(l)) begin
-        word_mux = lane_rdata[l];
-      end
-    end
-
-    if (word_sel_q == SEL_ROW) begin
-      word_mux = row_rdata;
-    end
-
-    if (word_sel_q == SEL_SHADOW_0) begin
-      word_mux = shadow_rdata_0;
-    end
-
-    if (word_sel_q == SEL_SHADOW_1) begin
-      word_mux = shadow_rdata_1;
-    end
-  end
+  // READ JOIN
+  // Every wrapper but the one read holds a cleared word, so the words join in an OR. Each logic band
+  // registers the OR of the words of its own banks, and the three band words join here.
+  assign join_enable = word_valid_q;
 
   // READ DATA REGISTER
   always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_rdata <= 32'd0;
-    end else if (word_valid_q) begin
-      bist_rdata <= word_mux;
+    end else if (join_valid_q) begin
+      bist_rdata <= join_north | join_middle | join_south;
     end
   end
 

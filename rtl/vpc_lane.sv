@@ -147,6 +147,7 @@ module vpc_lane #(
 
   vpc_sram_lane u_bank (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .a_en       (run & wr_en_q),
     .a_addr     (wr_addr_q),

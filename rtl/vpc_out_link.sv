@@ -91,6 +91,7 @@ module vpc_out_link (
 
   vpc_sram_bank u_shadow_0 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .a_en       (bank_write_0),
     .a_addr     (sh_wr_addr),
@@ -108,6 +109,7 @@ module vpc_out_link (
 
   vpc_sram_bank u_shadow_1 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .a_en       (bank_write_1),
     .a_addr     (sh_wr_addr),

@@ -1,13 +1,17 @@
-// Reset synchronizer with asynchronous assertion and a two-flop release.
-module vpc_reset_sync (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic test_mode,
-  output logic rst_sync_n
+// Reset synchronizer with asynchronous assertion, a two-flop release and one release register per branch.
+module vpc_reset_sync #(
+  parameter int BRANCHES = 1
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_mode,
+  output logic [BRANCHES-1:0] rst_branch_n
 );
 
-  logic meta_q;
-  logic sync_q;
+  logic                meta_q;
+  logic                sync_q;
+  logic                rst_sync_n;
+  logic [BRANCHES-1:0] release_q;
 
   // RELEASE CHAIN
   always_ff @(posedge clk or negedge rst_n) begin
@@ -22,5 +26,20 @@ module vpc_reset_sync (
 
   // Scan drives the flops' reset pins straight from the port.
   assign rst_sync_n = test_mode ? rst_n : sync_q;
+
+  // BRANCH REGISTERS
+  // Each unit takes its release from a register of its own, placed among its flops, so no reset net
+  // crosses the die in the cycle of the release. All branches release on the same edge.
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+      if (!rst_sync_n) begin
+        release_q[b] <= 1'b0;
+      end else begin
+        release_q[b] <= 1'b1;
+      end
+    end
+
+    assign rst_branch_n[b] = test_mode ? rst_n : release_q[b];
+  end
 
 endmodule

@@ -1,6 +1,7 @@
 // Two-port 512x32 SRAM with its own clock gate, writes on port A and reads on port B.
 module vpc_sram_bank (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        test_mode,
   input  logic        a_en,
   input  logic [8:0]  a_addr,
@@ -19,12 +20,38 @@ module vpc_sram_bank (
   logic        gclk;
   logic [31:0] a_dout_unused;
   logic [31:0] b_dout;
-  logic        bist_read_q;   // BIST read at the last edge
+  logic        bist_sel_q;
+  logic        bist_we_q;
+  logic        bist_re_q;
+  logic [8:0]  bist_addr_q;
+  logic [31:0] bist_wdata_q;
+  logic        bist_read_q;   // BIST read of this macro at the last edge
+  logic        bist_other_q;  // BIST read of another macro at the last edge
+
+  // BIST REGISTERS
+  // The BIST controls are registered beside the macro on the free clock, so the broadcast from the BIST
+  // port registers has a whole cycle to cross the die.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_sel_q <= 1'b0;
+      bist_we_q <= 1'b0;
+      bist_re_q <= 1'b0;
+    end else begin
+      bist_sel_q <= bist_sel;
+      bist_we_q <= bist_we;
+      bist_re_q <= bist_re;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_addr_q <= bist_addr;
+    bist_wdata_q <= bist_wdata;
+  end
 
   // CLOCK GATE
   vpc_clock_gate u_gate (
     .clk       (clk),
-    .enable    (a_en | b_en | bist_sel),
+    .enable    (a_en | b_en | bist_sel_q),
     .test_mode (test_mode),
     .gclk      (gclk)
   );
@@ -42,12 +69,12 @@ module vpc_sram_bank (
     .A_DOUT      (a_dout_unused),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (gclk),
-    .A_BIST_EN   (bist_sel),
-    .A_BIST_MEN  (bist_we),
-    .A_BIST_WEN  (bist_we),
+    .A_BIST_EN   (bist_sel_q),
+    .A_BIST_MEN  (bist_we_q),
+    .A_BIST_WEN  (bist_we_q),
     .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (bist_addr),
-    .A_BIST_DIN  (bist_wdata),
+    .A_BIST_ADDR (bist_addr_q),
+    .A_BIST_DIN  (bist_wdata_q),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (gclk),
     .B_MEN       (b_en),
@@ -59,11 +86,11 @@ module vpc_sram_bank (
     .B_DOUT      (b_dout),
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (gclk),
-    .B_BIST_EN   (bist_sel),
-    .B_BIST_MEN  (bist_re),
+    .B_BIST_EN   (bist_sel_q),
+    .B_BIST_MEN  (bist_re_q),
     .B_BIST_WEN  (1'b0),
-    .B_BIST_REN  (bist_re),
-    .B_BIST_ADDR (bist_addr),
+    .B_BIST_REN  (bist_re_q),
+    .B_BIST_ADDR (bist_addr_q),
     .B_BIST_DIN  (32'd0),
     .B_BIST_BM   ({32{1'b1}})
   );
@@ -74,13 +101,18 @@ module vpc_sram_bank (
   // BIST READ REGISTER
   // BIST read data is registered at the pins on the free clock, because the
   // macro data arrives late and the gate may close in the cycle after the read.
+  // A read of another macro clears the word, so the words of all macros join
+  // in an OR with no select across the die.
   always_ff @(posedge clk) begin
-    bist_read_q <= bist_sel & bist_re;
+    bist_read_q <= bist_sel_q & bist_re_q;
+    bist_other_q <= ~bist_sel_q & bist_re_q;
   end
 
   always_ff @(posedge clk) begin
     if (bist_read_q) begin
       bist_rdata <= b_dout;
+    end else if (bist_other_q) begin
+      bist_rdata <= 32'd0;
     end
   end
 

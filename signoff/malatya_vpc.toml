@@ -25,3 +25,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and are stitched into eight chains after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta_q", "u_reset_sync.sync_q"]
+modes = ["func"]
+reason = "the reset port asserts asynchronously and is released through the two-flop synchronizer; the release registers behind it take only the synchronized reset"

@@ -20,7 +20,7 @@ def hilbert_index(x, y, order):
 
 
 parser = argparse.ArgumentParser(description="Orders the scan flops into balanced chains by place, along a Hilbert curve over the core.")
-parser.add_argument("flops", help="name, x and y in um, and role (flop, sync_first, sync_next) a line")
+parser.add_argument("flops", help="name, x and y in um, and role (flop, held, sync_first, sync_next) a line")
 parser.add_argument("--chains", type=int, required=True)
 parser.add_argument("-o", "--output", required=True, help="chain, position and name a line")
 args = parser.parse_args()
@@ -42,8 +42,9 @@ if len(firsts) != len(nexts):
 for (first, place), second in zip(sorted(firsts.items()), sorted(nexts)):
     units.append(([first, second], place))
 for name, x, y, role in flops:
-    if role == "flop":
+    if role in ("flop", "held"):
         units.append(([name], (x, y)))
+held = {name for name, _, _, role in flops if role == "held"}
 
 low_x = min(place[0] for _, place in units)
 low_y = min(place[1] for _, place in units)
@@ -53,14 +54,20 @@ cells = (1 << order) - 1
 units.sort(key=lambda unit: hilbert_index(int((unit[1][0] - low_x) / span * cells),
                                           int((unit[1][1] - low_y) / span * cells), order))
 
+# Chains end only on a flop with a reset, so every scan_out is known after reset. The last unit of the
+# order ends the last chain, so the nearest such unit before it moves to the end.
+last = max(index for index, (names, _) in enumerate(units) if names[-1] not in held)
+units.append(units.pop(last))
+
 sequence = [name for names, _ in units for name in names]
 unit_ends = set()
 position = 0
 for names, _ in units:
     position += len(names)
-    unit_ends.add(position)
+    if names[-1] not in held:
+        unit_ends.add(position)
 
-# Cut into chains of equal length, each cut moved forward to the end of a unit.
+# Cut into chains of equal length, each cut moved forward to the end of a unit that may end a chain.
 chains = []
 start = 0
 for chain in range(args.chains):

@@ -12,9 +12,13 @@ foreach inst [$block getInsts] {
     }
 }
 set follows {}
+set fed {}
 foreach inst $synchronizer {
     foreach other $synchronizer {
-        if {[[$other findITerm D] getNet] eq [[$inst findITerm Q] getNet]} { dict set follows [$inst getName] 1 }
+        if {[[$other findITerm D] getNet] eq [[$inst findITerm Q] getNet]} {
+            dict set follows [$inst getName] 1
+            dict set fed [$other getName] 1
+        }
     }
 }
 
@@ -23,7 +27,26 @@ set out [open $listing w]
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
     set role flop
-    if {$inst in $synchronizer} { set role [expr {[dict exists $follows [$inst getName]] ? "sync_first" : "sync_next"}] }
+    if {[dict exists $follows [$inst getName]]} {
+        set role sync_first
+    } elseif {[dict exists $fed [$inst getName]]} {
+        set role sync_next
+    }
+
+    # A flop whose reset pin is tied off is listed apart, so that no chain ends on it: its scan_out
+    # would stay unknown after reset in functional mode. The tie may reach the pin through the buffers
+    # and inverters of a repair, so the driver is followed back.
+    set net [[$inst findITerm RESET_B] getNet]
+    while {$role eq "flop" && $net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_tie* $master]} { set role held }
+            if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} $master]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} break
+        set net [[$driver findITerm A] getNet]
+    }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]

@@ -112,6 +112,13 @@ check-idle-power: synth
 
 netlist-checks: check-reset-x check-scan-shift check-idle-power
 
+# WHOLE SIGN-OFF OF THE ROUTED BLOCK, WITH THE OWN CHECKS
+.PHONY: signoff
+signoff: route
+	env BUILD=$(BUILD) SIGNOFF_OUT=$(dir $(BUILD))signoff THREADS=$(THREADS) NETLIST_SIM=$(NETLIST_SIM) \
+		SLOW_CELLS=$(SLOW_CELLS) LANE_LEF=$(word 1,$(BANK_LEFS)) BANK_LEF=$(word 2,$(BANK_LEFS)) \
+		CELL_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef scripts/signoff.sh
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:

@@ -135,7 +135,9 @@ def main():
     aspect = core_width / core_height
     report.check("aspect", abs(aspect - config["core_aspect"]) <= 0.05 * config["core_aspect"],
                  f"{aspect:.3f} (target {config['core_aspect']})")
-    placed_area = sum(areas.get(master, 0.0) for master, *_ in components.values() if master not in sizes)
+    # Fillers of a routed layout take no part in the utilization.
+    placed_area = sum(areas.get(master, 0.0) for master, *_ in components.values()
+                      if master not in sizes and not master.startswith("sg13g2_fill_"))
     placed = (placed_area + macro_area) / core_area
     unplaced = [name for name, value in components.items() if value[1] == "UNPLACED"]
     report.check("placed", placed <= args.max_utilization and not unplaced,

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Runs the whole sign-off and the own checks on the routed block; an own check that fails counts as
+# open only while signoff/pending lists its key.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build/flow}
+out=${SIGNOFF_OUT:-build/signoff}
+threads=${THREADS:-8}
+final=$build/final
+mkdir -p "$out"
+summary=$out/summary.txt
+: >"$summary"
+unlisted=0
+
+pending_key() {
+    grep -Eq "^$1([[:space:]]|$)" signoff/pending
+}
+
+own() {
+    local key=$1
+    shift
+    local log=$out/$key.log
+    echo "=== $key: $*"
+    if "$@" >"$log" 2>&1; then
+        echo "PASS  $key" | tee -a "$summary"
+    elif pending_key "$key"; then
+        echo "OPEN  $key  (listed in signoff/pending; log $log)" | tee -a "$summary"
+    else
+        echo "FAIL  $key  (not listed in signoff/pending; log $log)" | tee -a "$summary"
+        unlisted=$((unlisted + 1))
+    fi
+    tail -n 4 "$log"
+}
+
+# SIGN-OFF
+signoff run signoff/malatya_vpc.toml -j "$threads" --out "$out/run" 2>&1 | tee "$out/run.log"
+status=${PIPESTATUS[0]}
+verdict=$(grep -E '^SIGNOFF ' "$out/run.log" | tail -n 1)
+echo "signoff exit $status: ${verdict:-no verdict}" | tee -a "$summary"
+if [ "$status" -ne 0 ] || [ -z "$verdict" ]; then
+    unlisted=$((unlisted + 1))
+fi
+
+# OWN CHECKS ON THE ROUTED BLOCK
+own floorplan python3 scripts/check_floorplan.py "$final/malatya_vpc.def" --netlist "$build/synth/synth.v" \
+    --settings flow/settings.tcl --liberty "$SLOW_CELLS" --lef "$LANE_LEF" --lef "$BANK_LEF" --cell-lef "$CELL_LEF"
+own reset_x env NETLIST_SIM="$NETLIST_SIM" scripts/check_reset_x.sh "$final/malatya_vpc.v" "$out/reset_x"
+own scan_shift env NETLIST_SIM="$NETLIST_SIM" scripts/check_scan_shift.sh "$final/malatya_vpc.def" \
+    "$build/place/scan_chains.txt" "$out/scan_shift"
+spef=$out/run/parasitics/typ_1p20V_25C.spef
+own idle_power python3 scripts/idle_power.py "$final/malatya_vpc.v" --spef "$spef" --sim "$NETLIST_SIM" \
+    --work "$out/idle_power"
+
+echo
+cat "$summary"
+[ "$unlisted" -eq 0 ]

@@ -54,28 +54,32 @@ cells = (1 << order) - 1
 units.sort(key=lambda unit: hilbert_index(int((unit[1][0] - low_x) / span * cells),
                                           int((unit[1][1] - low_y) / span * cells), order))
 
-# Chains end only on a flop with a reset, so every scan_out is known after reset. The last unit of the
-# order ends the last chain, so the nearest such unit before it moves to the end.
-last = max(index for index, (names, _) in enumerate(units) if names[-1] not in held)
-units.append(units.pop(last))
-
-sequence = [name for names, _ in units for name in names]
-unit_ends = set()
-position = 0
-for names, _ in units:
-    position += len(names)
-    if names[-1] not in held:
-        unit_ends.add(position)
-
-# Cut into chains of equal length, each cut moved forward to the end of a unit that may end a chain.
-chains = []
+# Cut into chains of equal length, each cut moved forward to the end of a unit.
+total = sum(len(names) for names, _ in units)
+chain_units = []
 start = 0
+position = 0
 for chain in range(args.chains):
-    end = round(len(sequence) * (chain + 1) / args.chains)
-    while end not in unit_ends and end < len(sequence):
+    target = round(total * (chain + 1) / args.chains)
+    end = start
+    while end < len(units) and (position < target or chain == args.chains - 1):
+        position += len(units[end][0])
         end += 1
-    chains.append(sequence[start:end])
+    chain_units.append(units[start:end])
     start = end
+
+# Chains end only on a flop with a reset, so every scan_out is known after reset: the last unit of a
+# chain that may end one moves to its end.
+for members in chain_units:
+    if not members:
+        sys.exit("scan_chains: an empty chain")
+    last = max((index for index, (names, _) in enumerate(members) if names[-1] not in held), default=None)
+    if last is None:
+        sys.exit("scan_chains: a chain without a flop that has a reset")
+    members.append(members.pop(last))
+
+chains = [[name for names, _ in members for name in names] for members in chain_units]
+sequence = [name for names in chains for name in names]
 
 with open(args.output, "w") as out:
     for chain, names in enumerate(chains):

@@ -16,6 +16,7 @@
     "rtl/vpc_combine.sv",
     "rtl/vpc_out_link.sv",
     "rtl/vpc_bist_join.sv",
+    "rtl/vpc_bist_hub.sv",
     "rtl/vpc_bist.sv",
     "rtl/malatya_vpc.sv"
   ],

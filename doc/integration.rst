@@ -105,7 +105,7 @@ The SRAM macros are tested one at a time through the BIST ports:
 1. Bring the engine to rest. Either reset it, or wait until every complete group sent in has left with its ``out_last`` and the input has stopped at a group boundary.
 2. Raise ``bist_en`` with ``bist_we`` and ``bist_re`` low, and keep them low in the next cycle too.
 3. Select the macro with ``bist_sel`` (0 to 7 lane banks, 8 row bank, 9 and 10 shadow banks).
-4. Write words with ``bist_we``, ``bist_addr`` and ``bist_wdata``, and read them with ``bist_re``. A read sampled at edge n appears on ``bist_rdata`` after edge n+5 and stays until the next read completes. Never raise ``bist_we`` and ``bist_re`` in one cycle.
+4. Write words with ``bist_we``, ``bist_addr`` and ``bist_wdata``, and read them with ``bist_re``. A read sampled at edge n appears on ``bist_rdata`` after edge n+6 and stays until the next read completes. Never raise ``bist_we`` and ``bist_re`` in one cycle.
 5. Keep both strobes low for one cycle, lower ``bist_en``, and keep them low for one more cycle.
 
 ``bist_en`` is registered inside the block, so ``in_ready`` and ``out_valid`` are low from the second edge after ``bist_en`` rises until the second edge after it falls. BIST leaves arbitrary data in the banks, which is harmless because every bank word is written before it is read. Functional traffic can follow at once, starting with an ``in_first`` beat.

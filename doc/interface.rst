@@ -281,7 +281,7 @@ BIST
    * - any other
      - None. Writes have no effect and read data is not defined
 
-With ``bist_en`` high, a cycle with ``bist_we`` = 1 writes ``bist_wdata`` to word ``bist_addr`` of the selected macro, and a cycle with ``bist_re`` = 1 reads that word. Data read with ``bist_re`` sampled at edge n appears on ``bist_rdata`` after edge n+5 and stays until the next read completes. Accesses may follow each other in every cycle.
+With ``bist_en`` high, a cycle with ``bist_we`` = 1 writes ``bist_wdata`` to word ``bist_addr`` of the selected macro, and a cycle with ``bist_re`` = 1 reads that word. Data read with ``bist_re`` sampled at edge n appears on ``bist_rdata`` after edge n+6 and stays until the next read completes. Accesses may follow each other in every cycle.
 
 ``bist_en`` is registered inside the block before it acts, so both links follow it two edges late. With ``bist_en`` first sampled high at edge n, ``in_ready`` is low after edge n+1, and from edge n+1 on no new beat is put on the east port, so ``out_valid`` is low once the beat on the port, if any, has transferred. A beat offered at edge n or n+1 still transfers on the west link, so the source must have stopped before ``bist_en`` rises. After ``bist_en`` is first sampled low at edge m, ``in_ready`` and ``out_valid`` can rise again after edge m+1.
 

@@ -211,6 +211,21 @@ module malatya_vpc #(
   logic [31:0]            bist_row_rdata;
   logic [31:0]            bist_shadow_rdata_0;
   logic [31:0]            bist_shadow_rdata_1;
+  logic [LANES-LANES/2:0] north_sel;
+  logic                   north_we;
+  logic                   north_re;
+  logic [8:0]             north_addr;
+  logic [31:0]            north_wdata;
+  logic [LANES/2-1:0]     middle_sel;
+  logic                   middle_we;
+  logic                   middle_re;
+  logic [8:0]             middle_addr;
+  logic [31:0]            middle_wdata;
+  logic [1:0]             south_sel;
+  logic                   south_we;
+  logic                   south_re;
+  logic [8:0]             south_addr;
+  logic [31:0]            south_wdata;
   logic                   bist_join_enable;
   logic [31:0]            bist_join_north;
   logic [31:0]            bist_join_middle;
@@ -243,6 +258,58 @@ module malatya_vpc #(
     .join_south     (bist_join_south)
   );
 
+  // BIST HUBS
+  // The broadcast is registered once more in each band of banks, so that no net of it fans out across a
+  // pair of macro rows: the upper lanes and the row bank in the north band, the lower lanes in the middle
+  // band, and the shadow banks at the south edge.
+  vpc_bist_hub #(
+    .SELECTS (LANES - LANES / 2 + 1)
+  ) u_hub_north (
+    .clk     (clk),
+    .sel     ({bist_lane_sel[LANES-1:LANES/2], bist_row_sel}),
+    .we      (bist_macro_we),
+    .re      (bist_macro_re),
+    .addr    (bist_macro_addr),
+    .wdata   (bist_macro_wdata),
+    .sel_q   (north_sel),
+    .we_q    (north_we),
+    .re_q    (north_re),
+    .addr_q  (north_addr),
+    .wdata_q (north_wdata)
+  );
+
+  vpc_bist_hub #(
+    .SELECTS (LANES / 2)
+  ) u_hub_middle (
+    .clk     (clk),
+    .sel     (bist_lane_sel[LANES/2-1:0]),
+    .we      (bist_macro_we),
+    .re      (bist_macro_re),
+    .addr    (bist_macro_addr),
+    .wdata   (bist_macro_wdata),
+    .sel_q   (middle_sel),
+    .we_q    (middle_we),
+    .re_q    (middle_re),
+    .addr_q  (middle_addr),
+    .wdata_q (middle_wdata)
+  );
+
+  vpc_bist_hub #(
+    .SELECTS (2)
+  ) u_hub_south (
+    .clk     (clk),
+    .sel     (bist_shadow_sel),
+    .we      (bist_macro_we),
+    .re      (bist_macro_re),
+    .addr    (bist_macro_addr),
+    .wdata   (bist_macro_wdata),
+    .sel_q   (south_sel),
+    .we_q    (south_we),
+    .re_q    (south_re),
+    .addr_q  (south_addr),
+    .wdata_q (south_wdata)
+  );
+
   // ROW BANK
   logic        row_wr_en;
   logic [8:0]  row_wr_addr;
@@ -261,11 +328,11 @@ module malatya_vpc #(
     .b_en       (row_rd_en),
     .b_addr     (row_rd_addr),
     .b_rdata    (row_rd_data),
-    .bist_sel   (bist_row_sel),
-    .bist_we    (bist_macro_we),
-    .bist_re    (bist_macro_re),
-    .bist_addr  (bist_macro_addr),
-    .bist_wdata (bist_macro_wdata),
+    .bist_sel   (north_sel[0]),
+    .bist_we    (north_we),
+    .bist_re    (north_re),
+    .bist_addr  (north_addr),
+    .bist_wdata (north_wdata),
     .bist_rdata (bist_row_rdata)
   );
 
@@ -356,11 +423,11 @@ module malatya_vpc #(
       .a_en       (wr_en & (wr_col % 4'(LANES) == 4'(l))),
       .a_addr     (lane_wr_addr),
       .a_wdata    (wr_data),
-      .bist_sel   (bist_lane_sel[l]),
-      .bist_we    (bist_macro_we),
-      .bist_re    (bist_macro_re),
-      .bist_addr  (bist_macro_addr[7:0]),
-      .bist_wdata (bist_macro_wdata),
+      .bist_sel   ((l >= LANES / 2) ? north_sel[l - LANES / 2 + 1] : middle_sel[l % (LANES / 2)]),
+      .bist_we    ((l >= LANES / 2) ? north_we : middle_we),
+      .bist_re    ((l >= LANES / 2) ? north_re : middle_re),
+      .bist_addr  ((l >= LANES / 2) ? north_addr[7:0] : middle_addr[7:0]),
+      .bist_wdata ((l >= LANES / 2) ? north_wdata : middle_wdata),
       .bist_rdata (bist_lane_rdata[l]),
       .rd_valid   (lane_rd_valid),
       .rd_addr    (lane_rd_addr),
@@ -434,11 +501,11 @@ module malatya_vpc #(
     .out_data         (out_data),
     .out_group        (out_group),
     .out_ready        (out_ready),
-    .bist_sel         (bist_shadow_sel),
-    .bist_we          (bist_macro_we),
-    .bist_re          (bist_macro_re),
-    .bist_addr        (bist_macro_addr),
-    .bist_wdata       (bist_macro_wdata),
+    .bist_sel         (south_sel),
+    .bist_we          (south_we),
+    .bist_re          (south_re),
+    .bist_addr        (south_addr),
+    .bist_wdata       (south_wdata),
     .bist_rdata_0     (bist_shadow_rdata_0),
     .bist_rdata_1     (bist_shadow_rdata_1)
   );

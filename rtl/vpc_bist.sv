@@ -39,6 +39,7 @@ module vpc_bist #(
   logic [3:0]  port_sel_q;
   logic        port_we_q;
   logic        port_re_q;
+  logic        hub_q;           // read in the hub registers
   logic        issue_q;         // read in the wrapper registers
   logic        read_q;          // macro read at this edge
   logic        word_valid_q;    // read data in the wrapper registers
@@ -61,7 +62,7 @@ module vpc_bist #(
   // CLOCK GATE
   vpc_clock_gate u_gate (
     .clk       (clk),
-    .enable    (port_en_q | issue_q | read_q | word_valid_q | join_valid_q),
+    .enable    (port_en_q | hub_q | issue_q | read_q | word_valid_q | join_valid_q),
     .test_mode (test_mode),
     .gclk      (bist_clk)
   );
@@ -98,16 +99,18 @@ module vpc_bist #(
   assign macro_re = port_en_q & port_re_q;
 
   // READ TRACKING
-  // The wrappers register the controls one edge after the port registers, read the macro at the next
-  // edge and register its word one edge later.
+  // The hubs register the controls one edge after the port registers and the wrappers one edge later;
+  // the macro reads at the next edge, and its wrapper registers the word one edge after that.
   always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
+      hub_q <= 1'b0;
       issue_q <= 1'b0;
       read_q <= 1'b0;
       word_valid_q <= 1'b0;
       join_valid_q <= 1'b0;
     end else begin
-      issue_q <= macro_re;
+      hub_q <= macro_re;
+      issue_q <= hub_q;
       read_q <= issue_q;
       word_valid_q <= read_q;
       join_valid_q <= word_valid_q;

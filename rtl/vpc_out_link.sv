@@ -65,6 +65,15 @@ module vpc_out_link (
   logic [31:0] hold_data_0;
   logic [31:0] hold_data_1;
 
+  logic        write_en_q;         // combiner write registered beside the banks
+  logic        write_bank_q;
+  logic [8:0]  write_addr_q;
+  logic [31:0] write_data_q;
+  logic        release_q;          // release delayed with the writes
+  logic        release_bank_q;
+  logic [10:0] release_group_q;
+  logic        release_now;
+
   logic        skid_push;
   logic        skid_pop;
   logic [1:0]  skid_count;
@@ -78,14 +87,42 @@ module vpc_out_link (
   // CORE CLOCK GATE
   vpc_clock_gate u_core_gate (
     .clk       (clk),
-    .enable    (run & (stream_active | wait_valid | read_valid | hold_valid | sh_release)),
+    .enable    (run & (stream_active | wait_valid | read_valid | hold_valid | release_q)),
     .test_mode (test_mode),
     .gclk      (core_clk)
   );
 
+  // BANK WRITE REGISTERS
+  // The combiner's writes are registered beside the shadow banks, so that its wire has a whole cycle, and
+  // its release follows them by the same edge, so that no bank is streamed ahead of its last word. They run
+  // on the free clock, since a gate enable from the combiner would cross the die ahead of the clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_en_q <= 1'b0;
+      release_q <= 1'b0;
+    end else if (run) begin
+      write_en_q <= sh_wr_en;
+      release_q <= sh_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run & sh_wr_en) begin
+      write_bank_q <= sh_wr_bank;
+      write_addr_q <= sh_wr_addr;
+      write_data_q <= sh_wr_data;
+    end
+    if (run & sh_release) begin
+      release_bank_q <= sh_release_bank;
+      release_group_q <= sh_release_group;
+    end
+  end
+
+  assign release_now = run & release_q;
+
   // SHADOW BANKS
-  assign bank_write_0 = run & sh_wr_en & ~sh_wr_bank;
-  assign bank_write_1 = run & sh_wr_en & sh_wr_bank;
+  assign bank_write_0 = run & write_en_q & ~write_bank_q;
+  assign bank_write_1 = run & write_en_q & write_bank_q;
   assign bank_read_0 = run & stream_active & ~stream_bank;
   assign bank_read_1 = run & stream_active & stream_bank;
 
@@ -94,8 +131,8 @@ module vpc_out_link (
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .a_en       (bank_write_0),
-    .a_addr     (sh_wr_addr),
-    .a_wdata    (sh_wr_data),
+    .a_addr     (write_addr_q),
+    .a_wdata    (write_data_q),
     .b_en       (bank_read_0),
     .b_addr     (stream_addr),
     .b_rdata    (bank_rdata_0),
@@ -112,8 +149,8 @@ module vpc_out_link (
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .a_en       (bank_write_1),
-    .a_addr     (sh_wr_addr),
-    .a_wdata    (sh_wr_data),
+    .a_addr     (write_addr_q),
+    .a_wdata    (write_data_q),
     .b_en       (bank_read_1),
     .b_addr     (stream_addr),
     .b_rdata    (bank_rdata_1),
@@ -148,18 +185,18 @@ module vpc_out_link (
         stream_active <= 1'b1;
         stream_bank <= wait_bank;
         stream_group <= wait_group;
-      end else if (stream_next && sh_release) begin
+      end else if (stream_next && release_now) begin
         stream_active <= 1'b1;
-        stream_bank <= sh_release_bank;
-        stream_group <= sh_release_group;
+        stream_bank <= release_bank_q;
+        stream_group <= release_group_q;
       end else if (stream_end) begin
         stream_active <= 1'b0;
       end
 
-      if (sh_release && !(stream_next && !wait_valid)) begin
+      if (release_now && !(stream_next && !wait_valid)) begin
         wait_valid <= 1'b1;
-        wait_bank <= sh_release_bank;
-        wait_group <= sh_release_group;
+        wait_bank <= release_bank_q;
+        wait_group <= release_group_q;
       end else if (stream_next) begin
         wait_valid <= 1'b0;
       end

@@ -665,7 +665,7 @@ module malatya_vpc_tb;
         bist_written[bist_sel][int'(bist_addr) % depth] = 1'b1;
       end
       if (bist_re) begin
-        read.due = 64'(cycle + 6);
+        read.due = 64'(cycle + 7);
         read.known = bist_written[bist_sel][int'(bist_addr) % depth];
         read.sel = bist_sel;
         read.addr = bist_addr;

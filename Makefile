@@ -38,7 +38,7 @@ floorplan: synth
 place: floorplan
 	$(STAGE) place --folder $(BUILD)/place \
 		--inputs $(BUILD)/floorplan/floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
-			flow/scan_chains.py flow/clock_gates.tcl flow/run_enable.tcl flow/bank_reads.tcl flow/band_fences.tcl \
+			flow/scan_chains.py flow/reset_release.tcl flow/clock_gates.tcl flow/run_enable.tcl flow/bank_reads.tcl flow/band_fences.tcl \
 			flow/route_layers.tcl \
 		--outputs $(BUILD)/place/place.def -- \
 		env FLOW_FLOORPLAN=$(BUILD)/floorplan/floorplan.def FLOW_OUT=$(BUILD)/place $(PNR) flow/place.tcl

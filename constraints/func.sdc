@@ -16,6 +16,14 @@ if {![info exists ::flow_test_pins_free]} {
 
 source [file join [file dirname [info script]] common.sdc]
 
+# In the layout flow the reset port also reaches every register through the test-mode bypass, which
+# only the shift mode uses. That spread keeps the shift period as its bound, as in the shift mode, and
+# only the synchronizer's own flops keep the mission bound.
+if {[info exists ::flow_test_pins_free]} {
+    set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
+    set_max_delay $period -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_reset_sync.meta_q* u_reset_sync.sync_q*}]
+}
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

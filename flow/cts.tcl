@@ -16,7 +16,9 @@ plan_bank_hold
 
 # REPAIR
 estimate_parasitics -placement
-repair_timing -setup
+# The repair leaves the clock tree as built: moving register clocks for setup put port registers up to
+# 0.8 ns off the mean arrival, beyond what the port budgets allow.
+repair_timing -setup -skip_last_gasp
 repair_timing -hold
 detailed_placement
 check_placement

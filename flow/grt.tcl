@@ -12,7 +12,9 @@ report_tns >> $reports/grt_first_wns.txt
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup
+# The repair leaves the clock tree as built: moving register clocks for setup put port registers up to
+# 0.8 ns off the mean arrival, beyond what the port budgets allow.
+repair_timing -setup -skip_last_gasp
 repair_timing -hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion.rpt

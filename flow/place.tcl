@@ -12,6 +12,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 foreach group [[ord::get_db_block] getGroups] { odb::dbGroup_destroy $group }
 foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region }
 
+source [file join [file dirname [info script]] reset_release.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
 source [file join [file dirname [info script]] run_enable.tcl]

@@ -25,8 +25,8 @@ set band_height_min 120.0          ;# logic band beside a row of macro pins
 
 # Units of each band from north to south; the west units take the opening west of the pairs, and all
 # others fill the last band.
-set band_units_1 {g_lane[4] g_lane[5] g_lane[6] g_lane[7] u_array u_row_bank u_join_north}
-set band_units_2 {g_lane[0] g_lane[1] g_lane[2] g_lane[3] u_combine u_join_middle}
+set band_units_1 {g_lane[4] g_lane[5] g_lane[6] g_lane[7] u_array u_row_bank u_join_north u_hub_north}
+set band_units_2 {g_lane[0] g_lane[1] g_lane[2] g_lane[3] u_combine u_join_middle u_hub_middle}
 set west_units {u_in_link u_cfg u_recip u_norm}
 
 # PINS

@@ -100,6 +100,7 @@ module malatya_vpc_tb;
   string gates;
   bit    finished;
   bit    power_on;                        // link partners idle through both power-on pulses
+  bit    bypass_check;                    // source idle and sink ready through a reset in test mode
   bit    settling;                        // first power-on pulse, not judged
   int    errors;
 
@@ -351,7 +352,7 @@ module malatya_vpc_tb;
     if (force_valid) begin
       want = 1'b1;
     end
-    if (power_on) begin
+    if (power_on || bypass_check) begin
       want = 1'b0;
     end
 
@@ -428,7 +429,7 @@ module malatya_vpc_tb;
         default: level = sink_random[1:0] == 2'd0;
       endcase
     end
-    if (!rst_n || await_ready) begin
+    if (!rst_n || await_ready || bypass_check) begin
       level = 1'b1;
     end
     if (power_on) begin
@@ -488,6 +489,10 @@ module malatya_vpc_tb;
       if (release_cycles < 2 && !gates_open && (in_ready || out_valid)) begin
         fail($sformatf("in_ready %0b out_valid %0b before the synchronized reset release", in_ready, out_valid));
       end
+      // With out_ready held high from the release, the input link is ready at the third edge in test mode.
+      if (release_cycles == 2 && gates_open && !power_on && !bist_en && !in_ready) begin
+        fail("in_ready still low at the third edge after a reset release in test mode, so the reset was not bypassed");
+      end
       release_cycles++;
     end
 
@@ -495,7 +500,7 @@ module malatya_vpc_tb;
     if (started && rst_n && await_ready) begin
       if (in_ready) begin
         await_ready = 1'b0;
-        if (source_index < stream_lines && !in_valid) begin
+        if (source_index < stream_lines && !in_valid && !bypass_check) begin
           fail("no input access in the first cycle after in_ready rose");
         end
       end else if (release_cycles > RELEASE_LIMIT && !bist_en && !power_on) begin
@@ -975,6 +980,7 @@ module malatya_vpc_tb;
   initial begin
     finished = 1'b0;
     power_on = 1'b1;
+    bypass_check = 1'b0;
     settling = 1'b1;
     errors = 0;
     cycle = 0;
@@ -1098,6 +1104,16 @@ module malatya_vpc_tb;
     settling = 1'b0;
     apply_reset(6);
     power_on = 1'b0;
+
+    // In test mode one more reset, with the source idle and out_ready high, shows that the release bypasses
+    // the synchronizer.
+    if (gates_open) begin
+      bypass_check = 1'b1;
+      wait_cycles(1);
+      apply_reset(4);
+      wait_cycles(6);
+      bypass_check = 1'b0;
+    end
 
     if (bist_run) begin
       bist_sequence();

@@ -18,3 +18,12 @@ STREAM = klayout -zz
 
 # Gate-level runs of the netlist checks: poppy, four states, with the kit's cell and SRAM models.
 NETLIST_SIM = tools/netlist_sim.sh
+
+# Equivalence: eqcheck, with tools/equiv.sh. The final netlist is proved against the RTL in two jobs
+# that meet at the synthesized netlist, with scan shift held off.
+EQUIV_THREADS ?= 8
+EQUIV_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+EQUIV = env EQUIV_TOP=$(TOP) EQUIV_PARAMS="LANES=$(LANES)" EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_CLOCKS=clk \
+	EQUIV_HOLD=scan_en=0 EQUIV_SCAN_OUTPUTS=scan_out EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh

@@ -112,6 +112,13 @@ check-idle-power: synth
 
 netlist-checks: check-reset-x check-scan-shift check-idle-power
 
+# EQUIVALENCE OF THE FINAL NETLIST TO THE RTL
+EQUIV_NETLIST ?= $(BUILD)/final/malatya_vpc.v
+.PHONY: check-equiv
+
+check-equiv:
+	$(EQUIV) $(BUILD)/synth/stages $(BUILD)/synth/synth.v $(EQUIV_NETLIST) $(dir $(BUILD))equiv $(RTL)
+
 # WHOLE SIGN-OFF OF THE ROUTED BLOCK, WITH THE OWN CHECKS
 .PHONY: signoff
 signoff: route

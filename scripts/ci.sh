@@ -46,6 +46,9 @@ step model python3 model/test_model.py
 # FLOW AT FULL SIZE, THROUGH DETAILED ROUTING AND GDS
 step flow make route THREADS="$threads"
 
+# EQUIVALENCE OF THE LAST NETLIST OF THE FLOW TO THE RTL, SCAN SHIFT HELD OFF
+step equiv make check-equiv EQUIV_THREADS="$threads"
+
 # FLOORPLAN AND SCAN TARGETS ON THE PLACED DESIGN
 step floorplan make check-floorplan THREADS="$threads"
 

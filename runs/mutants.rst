@@ -32,6 +32,10 @@ Survivors 0, 23 and 24 change what a register does while ``run`` is low. Every c
      - 27 of 30
      - 18 of 20
      - 98.2%, 98.0%
+   * - 15d1d52, frozen RTL (reset branches, BIST hubs and joins, shadow bank write registers)
+     - 27 of 30
+     - 18 of 20
+     - 98.3%, 98.0%
 
 Three mutants survive, and we found no test that can catch them, because none changes an output:
 
@@ -40,3 +44,6 @@ Three mutants survive, and we found no test that can catch them, because none ch
 * ``s1_valid_q`` inverted in the normalizer's gate enable (control). Every register of the unit has an enable of its own that includes ``run`` and a term already in the gate enable, so the extra gate openings change nothing, and when the term matters the gate is held open by another.
 
 The RTL of commit 168b43a changed the draw. Its survivors are the result register bit of lane 6 again (``res_im_q[1]``, equivalent as above), a lane write decode bit (``wr_col[0]`` stuck at 1 in lane 5, whose extra write of column 4's entry at the same address is always overwritten by column 5 in the next cycle), the normalizer's gate term as above (control), and two mutants of the new result chain's shift counter (``shift_count_q[2]`` stuck at 0 in lane 2 and ``shift_q`` stuck at 1 in lane 7, control). The last two keep shifting zeros after the collection and keep the lane's clock gate open, which changes power but no output. The bench cannot see a gate enable, so they are left to the idle power check, which was not run on that netlist.
+
+The frozen RTL of commit 15d1d52 changed the draw again (run so_func4, ``signoff run --only coverage,mutants``). Four of its five survivors are those above: the lane write decode bit (``wr_col[0]`` stuck at 1 in lane 5), the result chain's shift counter and shift flag (``shift_count_q[2]`` in lane 2, ``shift_q`` in lane 7, control), and the normalizer's gate term (control). The new one is ``test_mode`` stuck at 0 in the select of the reset synchronizer's own output. In test mode every unit takes ``rst_n`` straight from its branch select, so the synchronizer's output reaches only the release registers, whose outputs the branch selects then ignore. The select keeps the release registers' own reset pins on the port during scan, which no functional output shows, so the mutant is equivalent at the outputs. To cover the branch selects themselves, the run with every gate held open now takes one more reset in test mode and checks that ``in_ready`` is high at the third edge after the release; a copy of the RTL whose branch selects are not bypassed fails that run, and this mutant passes it, as expected.
+

@@ -76,3 +76,44 @@ One row a run that decided something. Slack is in ns at the slow corner (setup) 
      - 
      - 
      - bist_or_scan_ends.rst
+   * - so_layout2 (sign-off)
+     - reset branches, wrapper registers, band joins
+     - detailed route, GDS
+     - -1.024
+     - -26.0
+     - +0.078
+     - none
+     - 0
+     - 1.443
+     - route_reset_bist_hubs.rst
+   * - BIST unit fenced into the opening (trial, not adopted)
+     - as so_layout4
+     - placement, stopped
+     - -4.14 (placed)
+     -
+     -
+     -
+     -
+     -
+     - route_reset_bist_hubs.rst
+   * - so_layout4 (sign-off)
+     - 15d1d52 / f4d4e04
+     - detailed route, GDS
+     - -1.177
+     - -32.4
+     - +0.097
+     - none
+     - 0
+     - 1.454
+     - route_reset_bist_hubs.rst
+   * - south band of 170 um (trial, not adopted)
+     - 15d1d52
+     - detailed route
+     - -3.403
+     - -112.8
+     - 0.000
+     - none
+     -
+     -
+     - route_reset_bist_hubs.rst
+

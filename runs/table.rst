@@ -116,4 +116,13 @@ One row a run that decided something. Slack is in ns at the slow corner (setup) 
      -
      -
      - route_reset_bist_hubs.rst
-
+   * - so_signoff1 (whole sign-off, make signoff)
+     - 15d1d52 / b3cc452
+     - GDS, whole sign-off
+     - -1.177
+     - -32.4
+     - +0.097
+     - none
+     - clean
+     - 1.454
+     - signoff_full.rst

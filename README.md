@@ -1,40 +1,49 @@
 # malatya-vpc
 
-malatya-vpc is the precoder coefficient engine of a 16-line VDSL2 vectoring processor. For each of the 4,096 tones it takes the 16x16 complex channel matrix H from the estimation memory, forms the diagonal-dominant first-order inverse P = I + A + A^2 with A = -D^-1 (H - D), and hands P to the precoder's coefficient store in complete two-tone groups. It is one flat block, `malatya_vpc`, in IHP SG13G2 at 132.48 MHz, with eight multiply-accumulate lanes, eleven two-port SRAM macros and about 84,000 synthesized standard cells.
+malatya-vpc is the precoder coefficient engine of a 16-line VDSL2 vectoring processor. For each of the 4,096 tones it takes the 16x16 complex channel matrix H from the estimation memory, forms the diagonal-dominant first-order inverse P = I + A + A^2 with A = -D^-1 (H - D), and hands P to the precoder's coefficient store in complete two-tone groups. It is one flat block, `malatya_vpc`, in IHP SG13G2 at 132.48 MHz, with eight multiply-accumulate lanes, eleven two-port SRAM macros and 88,268 synthesized standard cells.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The RTL, testbench, model and full flow to a routed GDS are in place, and the function checks pass (bench, coverage, mutants). The routed layout passes placement, routing and clock checks, but setup misses at the slow corner by 4.16 ns on the BIST read multiplexer, and DRC, LVS, IR drop, power and equivalence have not been run yet. Every open item stands in signoff/pending with its figure. The block is flat, so its own timing is its flat timing.
+**Status: not signed off.** The RTL is frozen (commit 15d1d52) and `make signoff` has run in full on the routed block of commit b3cc452 (run so_signoff1, runs/signoff_full.rst): 27 checks pass, DRC and LVS among them, and slack and electrical stand open on the rows of signoff/pending. Setup at the slow corner misses by 1.177 ns on 103 endpoints in the south band, recovery by 0.692 ns on the BIST unit's reset registers, and 52 pins break the slew limit at the slow corner. That run ended FAIL only on the record check, for want of a baseline, which a later run wrote (runs/signoff.csv). The block is flat, so its own timing is its flat timing.
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 15d1d52, and the outline with it: core 2241.12 x 1723.68 um (1.300:1, 62.0% at the start from 88,268 synthesized cells and 1.173 mm2 of cell area), die 2261.28 x 1746.36 um, 3,949,009 um2 (synthesis and floorplan of that commit; the specification, Floorplan, Sizes). An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
+Figures are from the `make signoff` run so_signoff1 on commit b3cc452 unless the row says otherwise.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at slow_1p08V_125C, func | 7.548 ns, no negative slack | -4.158 ns, 79 of 17,365 endpoints (BIST read multiplexer); +0.915 ns at fast | sign-off so_layout1, commit ab0f0fc |
-| Hold at fast_1p32V_m40C | no negative slack | +0.019 ns | sign-off so_layout1 |
-| Scan shift at 25 MHz | no negative slack | setup +16.21 ns, hold +0.019 ns | sign-off so_layout1 |
-| Placed timing, 5% of the period | WNS at least -0.38 ns | +0.21 ns | placement, runs/floorplan_rows.rst |
-| Throughput | at most 512 cycles a tone (LANES = 8) | 512 | bench run workload, CI at ab0f0fc |
-| Stall | no beat lost or repeated | every beat once and bit-exact under random and single-cycle `out_ready` pulses, also with every clock gate held open | bench runs stalls (seeds 1 to 3) |
-| Idle power | idle at most 15% of sustained | 6.88% (7.905 of 114.936 mW of standard-cell power) | idle power check on the routed netlist of commit ab0f0fc with the typical-corner parasitics of so_layout1 |
-| Outline | rectangle about 1.3:1, 62% at the start | core 2225.28 x 1708.56 um (1.302:1), 62.0%; die 2245.44 x 1731.24 um | floorplan check, CI at ab0f0fc |
-| Pins | input west, output east, clock, reset, scan and BIST south | 195 pins on their edges | floorplan check |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, no wire on TopMetal2 | floorplan check, sign-off routing |
-| Static IR drop | at most 3% per rail | not run | |
-| DRC and LVS | clean | not run | |
-| Size | about 105,000 cells (estimate) | 86,798 synthesized, 104,351 placed without fill | synthesis and sign-off so_layout1 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | CI at ab0f0fc |
-| Coverage | 90% of lines and branches | 98.2% and 98.0% | CI at ab0f0fc |
-| Four-state reset check | no control output unknown after reset | fails: `scan_out[6:0]` unknown, chains end on registers without reset | reset check on the routed netlist of commit ab0f0fc |
-| Scan shift | a pattern through each of eight chains | passes, chains of 1,011 and 1,012 flops | scan shift check on the routed layout of commit ab0f0fc |
-| Macro clock ahead of registers | about 0.7 ns | 0.68 to 0.78 ns at slow | clock report of the routed layout |
+| Clock, setup at slow_1p08V_125C, func | 7.548 ns, no negative slack | -1.177 ns, 103 of 18,945 endpoints (south band: output skid, BIST south join and hubs) | so_signoff1 |
+| Setup at typ_1p20V_25C, func | no negative slack | met | so_signoff1 |
+| Recovery at slow, func | no negative slack | -0.692 ns, 37 of 648 endpoints (BIST unit's reset) | so_signoff1 |
+| Hold at fast_1p32V_m40C | no negative slack | +0.097 ns | so_signoff1 |
+| Scan shift at 25 MHz | no negative slack | met | so_signoff1 |
+| Throughput | at most 512 cycles a tone (LANES = 8) | 512 | bench run workload, so_signoff1 |
+| Stall | no beat lost or repeated | every beat once and bit-exact under random and single-cycle `out_ready` pulses, also with every clock gate held open | bench runs stalls (seeds 1 to 3), so_signoff1 |
+| Idle power | idle at most 15% of sustained | 11.89% (14.397 of 121.068 mW of standard-cell power) | idle power check on the routed netlist with the typical-corner parasitics of so_signoff1 |
+| Outline | rectangle about 1.3:1, 62% at the start | core 2241.12 x 1723.68 um (1.300:1), 62.0%; die 2261.28 x 1746.36 um | floorplan and scan targets check on the routed DEF, so_signoff1 |
+| Pins | input west, output east, clock, reset, scan and BIST south | 195 pins on their edges | same check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, no wire on TopMetal2 | same check, sign-off routing |
+| Static IR drop | at most 3% per rail | 0.21% on VDD, 0.35% on VSS, at 122.16 mW on the workload | so_signoff1 |
+| DRC and LVS | clean | clean (the kit's decks; the SRAM macros are black boxes, and density was not checked) | so_signoff1 |
+| Equivalence | final netlist equal to the RTL, scan held off | proved (two jobs through the synthesized netlist) | `make check-equiv`, CI dry run of commit b3cc452 |
+| Size | about 105,000 cells (estimate) | 88,268 synthesized, 106,389 placed without fill | synthesis, so_signoff1 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | so_signoff1 |
+| Coverage | 90% of lines and branches | 98.3% and 98.0% | so_signoff1 |
+| Four-state reset check | no control output unknown after reset | passes | reset check on the routed netlist, so_signoff1 |
+| Scan shift | a pattern through each of eight chains | passes, chains of 1,110 and 1,111 flops, each ending on a register with a reset | scan shift check on the routed layout, so_signoff1 |
+| Macro clock ahead of registers | about 0.7 ns | 0.70 to 0.79 ns at slow, mean register arrival 2.25 ns | clock report of the routed layout of commit b3cc452 |
 
 ## Open
 
-- Setup at the slow corner: the BIST read multiplexer gathers eleven bank registers across the die in one cycle (-4.158 ns); the next fix is an OR gather with a select registered at each bank. Recovery of the reset into lane 2's write registers (-0.855 ns), and slew on the same long nets.
-- The four-state reset check fails on `scan_out[6:0]`, because seven chains end on registers without reset.
-- Not run yet: the whole sign-off (DRC, LVS, grid, IR drop, power, equivalence, gate-level simulation, crossings, structure), the equivalence proof of the routed netlist, the hand-off views beyond DEF, netlist and GDS.
-- The RTL is not frozen, so the outline still follows the synthesized area.
+- Setup at the slow corner (-1.177 ns, 103 endpoints): the output link's skid registers beside the east pins take the read words of both shadow banks under one select across the south band, and the BIST south join and hubs wait on nets that the repair buffered across a pair of macro rows. Recovery (-0.692 ns) of the BIST unit's reset registers along the same band. Slew (52 pins, worst 3.13 ns) and capacitance (one pin, 622.6 fF) on long nets round the macro rows. Each stands in signoff/pending; runs/route_reset_bist_hubs.rst gives the paths and the two trials that did not help.
+- The flow's own timing reads better than sign-off's on the long nets round the macro rows (+0.226 ns against -1.177 ns), because sign-off extracts the slow corner with 12% more capacitance and the repair's buffer trees take ways that the global route cannot.
+- The idle power ratio rose from 6.88% to 11.89% of the sustained power, since about 820 registers for BIST, the shadow bank writes and the reset branches run on the free clock; it stays under the 15% limit.
+- Not checked: metal density (the sign-off DRC leaves it out), the inside of the SRAM macros in DRC and LVS, a stricter antenna deck for nets into the macros, whose LEF has no antenna figures, and gate-level simulation with delays. The equivalence proof holds scan_en at 0 and leaves the scan chains to the scan shift check.
+- The whole `make signoff` has not been run again since the baseline of the record check was written.
 
 Records of every run that decided something are in runs/, with runs/table.rst as the index.
 
@@ -42,11 +51,13 @@ Records of every run that decided something are in runs/, with runs/table.rst as
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks of every landing (the test command; `.ci/run` calls it): function checks with coverage and mutants, model self-test, the flow at full size through detailed routing and GDS, the floorplan and scan targets, early sign-off on the placed DEF, and sign-off of placement, routing, clocks, slack and electrical against signoff/pending |
+| `make ci` | The checks of every landing (the test command; `.ci/run` calls it): function checks with coverage and mutants, model self-test, the flow at full size through detailed routing and GDS, equivalence of its final netlist with the RTL, the floorplan and scan targets, early sign-off on the placed DEF, and sign-off of placement, routing, clocks, slack and electrical against signoff/pending |
 | `make synth`, `make floorplan`, `make place` | Synthesis, floorplan with power grid and scan flops, placement with scan chains |
 | `make cts`, `make grt`, `make route` | Clock tree, global route, detailed route with the hand-off DEF, netlist, GDS and picture |
 | `make check-floorplan` | Floorplan and scan targets on the placed design |
 | `make netlist-checks` | Four-state reset check, scan shift through every chain, idle power ratio |
+| `make check-equiv` | Equivalence of the final netlist with the RTL, scan shift held off |
+| `make signoff` | Rebuilds the block to GDS, runs the whole sign-off, then the floorplan and scan targets, the four-state reset check, the scan shift and the idle power ratio on the routed layout; not part of CI (about two hours) |
 | `signoff run signoff/malatya_vpc.toml` | The sign-off |
 
 Each stage is redone only when the content of its inputs changes. `build/` holds every result and is never committed; it may be a link to a cache folder. `python3 model/gen_seed.py` and `python3 model/gen_cases.py` regenerate the seed table and the test cases.

@@ -56,9 +56,9 @@ step floorplan make check-floorplan THREADS="$threads"
 step early verdict "$build/ci/early.log" \
     signoff run signoff/malatya_vpc.toml --early "$build/flow/place/place.def" --out "$build/ci/early"
 
-# ROUTED LAYOUT: PLACEMENT, ROUTING, CLOCKS, SLACK AND ELECTRICAL, AGAINST THE PENDING LIST
+# ROUTED LAYOUT: PLACEMENT, MACROS, GRID, ROUTING, CLOCKS, SLACK AND ELECTRICAL, AGAINST THE PENDING LIST
 step layout verdict "$build/ci/layout.log" \
-    signoff run signoff/malatya_vpc.toml --only placement,routing,clocks,slack,electrical -j "$threads" --out "$build/ci/layout"
+    signoff run signoff/malatya_vpc.toml --only placement,macros,grid,routing,clocks,slack,electrical -j "$threads" --out "$build/ci/layout"
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -51,7 +51,7 @@ Records of every run that decided something are in runs/, with runs/table.rst as
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks of every landing (the test command; `.ci/run` calls it): function checks with coverage and mutants, model self-test, the flow at full size through detailed routing and GDS, equivalence of its final netlist with the RTL, the floorplan and scan targets, early sign-off on the placed DEF, and sign-off of placement, routing, clocks, slack and electrical against signoff/pending |
+| `make ci` | The checks of every landing (the test command; `.ci/run` calls it): function checks with coverage and mutants, model self-test, the flow at full size through detailed routing and GDS, equivalence of its final netlist with the RTL, the floorplan and scan targets, early sign-off on the placed DEF, and sign-off of placement, macros, grid, routing, clocks, slack and electrical against signoff/pending |
 | `make synth`, `make floorplan`, `make place` | Synthesis, floorplan with power grid and scan flops, placement with scan chains |
 | `make cts`, `make grt`, `make route` | Clock tree, global route, detailed route with the hand-off DEF, netlist, GDS and picture |
 | `make check-floorplan` | Floorplan and scan targets on the placed design |

@@ -11,7 +11,7 @@ Verdict
     SIGNOFF FAIL malatya_vpc (not signed off): 27 passed; failed: record; open: slack, electrical;
     not applicable: frozen, rebuilt, levels, faults
 
-The one failed check is the record check, which found no baseline in runs/signoff.csv (``run once with --record, and commit it``). The baseline was then written by ``signoff run --only bench,size,placement,routing,power,slack --record`` on the same clone (run so_record1), and runs/signoff.csv was committed. The whole ``make signoff`` was not run again after that.
+The one failed check is the record check, which found no baseline in runs/signoff.csv (``run once with --record, and commit it``). The baseline was then written by ``signoff run --only bench,size,placement,routing,power,slack --record`` on the same clone (run so_record1), and runs/signoff.csv was committed. A second run of the checks that give its figures, with the record check and without ``--record``, on commit 14c306d and the same layout (run so_record2), passed the record check (15 of 15 figures within 2%). The whole ``make signoff`` was not run again after that, since the decks alone took 7,030 s.
 
 Apart from the record check, every failing item stands in signoff/pending, so slack and electrical end OPEN. The block is not signed off. Excerpts of the report are in signoff_excerpt.txt beside this record.
 

@@ -43,7 +43,7 @@ Figures are from the `make signoff` run so_signoff1 on commit b3cc452 unless the
 - The flow's own timing reads better than sign-off's on the long nets round the macro rows (+0.226 ns against -1.177 ns), because sign-off extracts the slow corner with 12% more capacitance and the repair's buffer trees take ways that the global route cannot.
 - The idle power ratio rose from 6.88% to 11.89% of the sustained power, since about 820 registers for BIST, the shadow bank writes and the reset branches run on the free clock; it stays under the 15% limit.
 - Not checked: metal density (the sign-off DRC leaves it out), the inside of the SRAM macros in DRC and LVS, a stricter antenna deck for nets into the macros, whose LEF has no antenna figures, and gate-level simulation with delays. The equivalence proof holds scan_en at 0 and leaves the scan chains to the scan shift check.
-- The whole `make signoff` has not been run again since the baseline of the record check was written.
+- The whole `make signoff` has not been run again since the baseline of the record check was written; a run of the checks that give its figures then passed the record check (so_record2).
 
 Records of every run that decided something are in runs/, with runs/table.rst as the index.
 

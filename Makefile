@@ -57,8 +57,17 @@ grt: cts
 		--outputs $(BUILD)/grt/grt.def -- \
 		env FLOW_CTS=$(BUILD)/cts/cts.def FLOW_OUT=$(BUILD)/grt $(PNR) flow/grt.tcl
 
-# DETAILED ROUTE, HAND-OFF NETLIST AND DEF, GDS AND PICTURE
+# DETAILED ROUTE, REPAIR ON THE SIGN-OFF PARASITICS, HAND-OFF NETLIST AND DEF, GDS AND PICTURE
+# The routed layout is extracted by sign-off's own parasitics check, and an ECO stage repairs setup,
+# recovery, hold, slew and load on those parasitics and routes what it changed. Its result is extracted
+# again, and a second ECO stage puts repeaters on the nets that still break the slew limit because their
+# wires go round a macro row; it writes the hand-off.
 FINAL := $(BUILD)/final
+ROUTED := $(BUILD)/route/final
+REPAIRED := $(BUILD)/eco/final
+SPEFS := $(BUILD)/extract/run/parasitics
+SPEFS2 := $(BUILD)/extract2/run/parasitics
+SIGNOFF_CONFIG := signoff/malatya_vpc.toml signoff/malatya_vpc.limits.toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(BANK_LEFS)
 STREAM_GDS := $(REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -68,8 +77,28 @@ route: grt
 	$(STAGE) route --folder $(BUILD)/route \
 		--inputs $(BUILD)/grt/grt.def $(FLOW_COMMON) $(PNR_ROUTED_REPAIR) flow/route.tcl flow/route_layers.tcl \
 			flow/clock_report.tcl \
-		--outputs $(BUILD)/route/route.def $(FINAL)/malatya_vpc.def $(FINAL)/malatya_vpc.v -- \
-		env FLOW_GRT=$(BUILD)/grt/grt.def FLOW_OUT=$(BUILD)/route FLOW_FINAL=$(FINAL) $(PNR) flow/route.tcl
+		--outputs $(BUILD)/route/route.def $(ROUTED)/malatya_vpc.def $(ROUTED)/malatya_vpc.v -- \
+		env FLOW_GRT=$(BUILD)/grt/grt.def FLOW_OUT=$(BUILD)/route FLOW_FINAL=$(ROUTED) $(PNR) flow/route.tcl
+	$(STAGE) extract --folder $(BUILD)/extract \
+		--inputs $(ROUTED)/malatya_vpc.def $(SIGNOFF_CONFIG) $(CONSTRAINTS) \
+		--outputs $(SPEFS)/slow_1p08V_125C.spef $(SPEFS)/fast_1p32V_m40C.spef -- \
+		signoff run signoff/malatya_vpc.toml --only parasitics -D layout=$(ROUTED) -j $(THREADS) --out $(BUILD)/extract/run
+	$(STAGE) eco --folder $(BUILD)/eco \
+		--inputs $(BUILD)/route/route.def $(SPEFS)/slow_1p08V_125C.spef $(SPEFS)/fast_1p32V_m40C.spef \
+			$(FLOW_COMMON) flow/eco.tcl flow/route_layers.tcl \
+		--outputs $(BUILD)/eco/repair.def $(REPAIRED)/malatya_vpc.def $(REPAIRED)/malatya_vpc.v -- \
+		env FLOW_ECO_STEP=repair FLOW_ROUTE=$(BUILD)/route/route.def FLOW_SPEF_DIR=$(SPEFS) FLOW_OUT=$(BUILD)/eco \
+			FLOW_FINAL=$(REPAIRED) $(PNR) flow/eco.tcl
+	$(STAGE) extract2 --folder $(BUILD)/extract2 \
+		--inputs $(REPAIRED)/malatya_vpc.def $(SIGNOFF_CONFIG) $(CONSTRAINTS) \
+		--outputs $(SPEFS2)/slow_1p08V_125C.spef $(SPEFS2)/fast_1p32V_m40C.spef -- \
+		signoff run signoff/malatya_vpc.toml --only parasitics -D layout=$(REPAIRED) -j $(THREADS) --out $(BUILD)/extract2/run
+	$(STAGE) detours --folder $(BUILD)/detours \
+		--inputs $(BUILD)/eco/repair.def $(SPEFS2)/slow_1p08V_125C.spef $(SPEFS2)/fast_1p32V_m40C.spef \
+			$(FLOW_COMMON) flow/eco.tcl flow/route_layers.tcl \
+		--outputs $(BUILD)/detours/detours.def $(FINAL)/malatya_vpc.def $(FINAL)/malatya_vpc.v -- \
+		env FLOW_ECO_STEP=detours FLOW_ROUTE=$(BUILD)/eco/repair.def FLOW_SPEF_DIR=$(SPEFS2) FLOW_OUT=$(BUILD)/detours \
+			FLOW_FINAL=$(FINAL) $(PNR) flow/eco.tcl
 	$(STAGE) gds --folder $(BUILD)/gds \
 		--inputs $(FINAL)/malatya_vpc.def flow/gds.py $(STREAM_LEFS) $(STREAM_GDS) $(PLATFORM_DIR)/sg13g2.map \
 		--outputs $(FINAL)/malatya_vpc.gds -- \
@@ -122,7 +151,7 @@ check-equiv:
 # WHOLE SIGN-OFF OF THE ROUTED BLOCK, WITH THE OWN CHECKS
 .PHONY: signoff
 signoff: route
-	env BUILD=$(BUILD) SIGNOFF_OUT=$(dir $(BUILD))signoff THREADS=$(THREADS) NETLIST_SIM=$(NETLIST_SIM) \
+	env BUILD=$(BUILD) SIGNOFF_OUT=$(dir $(BUILD))signoff THREADS=$(THREADS) NETLIST_SIM=$(NETLIST_SIM) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
 		SLOW_CELLS=$(SLOW_CELLS) LANE_LEF=$(word 1,$(BANK_LEFS)) BANK_LEF=$(word 2,$(BANK_LEFS)) \
 		CELL_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef scripts/signoff.sh
 

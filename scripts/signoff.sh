@@ -7,6 +7,8 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build/flow}
 out=${SIGNOFF_OUT:-build/signoff}
 threads=${THREADS:-8}
+# Extra options of the sign-off run, such as --record after a change that moves the main figures.
+read -r -a extra <<<"${SIGNOFF_ARGS:-}"
 final=$build/final
 mkdir -p "$out"
 summary=$out/summary.txt
@@ -34,7 +36,7 @@ own() {
 }
 
 # SIGN-OFF
-signoff run signoff/malatya_vpc.toml -j "$threads" --out "$out/run" 2>&1 | tee "$out/run.log"
+signoff run signoff/malatya_vpc.toml -j "$threads" --out "$out/run" "${extra[@]}" 2>&1 | tee "$out/run.log"
 status=${PIPESTATUS[0]}
 verdict=$(grep -E '^SIGNOFF ' "$out/run.log" | tail -n 1)
 echo "signoff exit $status: ${verdict:-no verdict}" | tee -a "$summary"

@@ -1,10 +1,14 @@
 include = "signoff/malatya_vpc.limits.toml"
 design = "design.json"
 
+# The layout that is signed off; the flow's ECO stage points it at the routed layout to take its parasitics.
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/final/malatya_vpc.def"
-gds = "build/flow/final/malatya_vpc.gds"
+def = "$layout/malatya_vpc.def"
+gds = "$layout/malatya_vpc.gds"
 
 [[mode]]
 name = "func"

@@ -54,17 +54,17 @@ The last column names the run that covers each row. Layout rows name the run tha
      - high
      - The 512x32 macros were timed with the 256x32 read delay (5.32 ns). Theirs is 6.62 ns, and with 5% OCV, 230 ps uncertainty and 0.3 ns setup the row bank broadcast and both output streams keep about 0.07 ns before skew and wire.
      - Planned skew: every macro clocked about 0.7 ns ahead of its registers, read registers at the macro pins with no logic between. This also eases the large input hold at the slow corner.
-     - Routed timing at the slow corner in the whole sign-off of the frozen RTL (so_signoff1, runs/signoff_full.rst): no path from a bank's read data fails (two read-enable inputs of shadow bank 0 fail, among the setup misses in signoff/pending), and every macro takes its clock 0.70 to 0.79 ns ahead of the mean register arrival (clock report of the routed layout)
+     - Routed timing at the slow corner in the whole sign-off of the frozen RTL (so_signoff3, runs/signoff_full.rst): setup met with +0.249 ns, so no path from a bank's read data fails, and every macro takes its clock 0.70 to 0.79 ns ahead of the mean register arrival (clock report of the routed layout of commit b3cc452, whose clock buffers and gates the ECO stages keep)
    * - R9
      - medium
      - Bands sized to 65% of the synthesized area end near 81% after the scan swap, the clock tree and repair, which is too dense to route.
      - The bands take the whole core that the macros leave, about 52% at the start and near 65% at the end.
-     - Placement and global route of both floorplans (runs/floorplan_rows.rst); the routed layout of the frozen RTL places 69% of the core with no global-route overflow (so_signoff1)
+     - Placement and global route of both floorplans (runs/floorplan_rows.rst); the routed layout of the frozen RTL places 69.6% of the core with no global-route overflow (so_signoff3)
    * - R10
      - medium
      - Both links are also idle while the array finishes the last two tones with every lane busy, so an idle window chosen on the links alone measures near full power.
      - Idle is defined as drained, and the idle window opens after the last output beat plus the pipeline depth.
-     - Idle power check on the routed netlist of the frozen RTL with its typical parasitics: 11.89% (runs/signoff_full.rst)
+     - Idle power check on the routed netlist of the frozen RTL with its typical parasitics: 11.93% (so_signoff3, runs/signoff_full.rst)
    * - R11
      - high
      - Groups are lost to an engine-only reset, and the output carried no group number. A store that counts groups then writes every later group's coefficients to the wrong tones, for good.
@@ -89,14 +89,14 @@ The last column names the run that covers each row. Layout rows name the run tha
      - low
      - Both shadow banks face the last band, while the combiner that writes them sits in band 2, so about 150 write pins take a 2.0 to 2.4 mm route through the opening instead of 0.4 mm (estimate 4.7 ns against a 5.9 ns budget at the macro inputs).
      - A write register beside the shadow banks, with the release delayed to match, added when sign-off of the second routed layout showed the writes 0.94 ns short (runs/route_reset_bist_hubs.rst).
-     - Routed timing at the slow corner: no shadow write path fails in so_signoff1
+     - Routed timing at the slow corner: no shadow write path fails in so_signoff3 (setup met)
    * - R16
      - low
      - Row 1 leaves a strip about 80 um wide beside it, whose Metal1 rails reach the grid only through TopMetal1 straps. A strap pitch that misses the strip leaves its cells unpowered.
      - None yet. A placement blockage over the strip, or a strap offset that puts both supplies inside it, if the grid check finds a cell unconnected.
-     - Grid check of the whole sign-off, which finds every supply pin on a supply net in one piece (so_signoff1)
+     - Grid check of the whole sign-off, which finds every supply pin on a supply net in one piece (so_signoff3)
    * - R17
      - low
      - The macro clock lead was measured against the mean register arrival of the whole die, while the read budget holds against the register at each macro's pins. A pin register clocked 0.4 ns before the mean would fail the 512x32 read.
      - Read and macro input paths are judged by their own slack after the tree, not by the lead alone.
-     - Timing after the clock tree: no path from a bank's read data fails setup in the whole sign-off of the frozen RTL (so_signoff1)
+     - Timing after the clock tree: no path from a bank's read data fails setup in the whole sign-off of the frozen RTL (so_signoff3, setup met)

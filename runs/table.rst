@@ -126,3 +126,43 @@ One row a run that decided something. Slack is in ns at the slow corner (setup) 
      - clean
      - 1.454
      - signoff_full.rst
+   * - so_eco1 (sign-off): ECO repair on sign-off's parasitics
+     - 15d1d52 / 9be0961 (by hand)
+     - ECO, detailed route
+     - +0.249
+     - 0
+     - +0.092
+     - none
+     - 0
+     -
+     - eco_signoff_parasitics.rst
+   * - so_eco4 (sign-off): gaps closed again in the ECO (trial, not adopted)
+     - 15d1d52 (by hand)
+     - ECO, detailed route
+     - -3.364
+     -
+     -
+     - none
+     - 0
+     -
+     - eco_signoff_parasitics.rst
+   * - so_detours1 (sign-off): repeaters on nets that go round
+     - 15d1d52 / 9be0961 (by hand)
+     - ECO, detailed route
+     - +0.249
+     - 0
+     - +0.092
+     - none
+     - 0
+     - 1.467
+     - eco_signoff_parasitics.rst
+   * - so_signoff3 (whole sign-off, make signoff): SIGNOFF PASS
+     - 15d1d52 / 099b394
+     - GDS, whole sign-off
+     - +0.249
+     - 0
+     - +0.092
+     - none
+     - clean
+     - 1.467
+     - signoff_full.rst

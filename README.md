@@ -4,7 +4,7 @@ malatya-vpc is the precoder coefficient engine of a 16-line VDSL2 vectoring proc
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The RTL is frozen (commit 15d1d52) and `make signoff` has run in full on the routed block of commit b3cc452 (run so_signoff1, runs/signoff_full.rst): 27 checks pass, DRC and LVS among them, and slack and electrical stand open on the rows of signoff/pending. Setup at the slow corner misses by 1.177 ns on 103 endpoints in the south band, recovery by 0.692 ns on the BIST unit's reset registers, and 52 pins break the slew limit at the slow corner. That run ended FAIL only on the record check, for want of a baseline, which a later run wrote (runs/signoff.csv). The block is flat, so its own timing is its flat timing.
+**Status: signed off.** `make signoff` on commit 099b394 ended `SIGNOFF PASS` (run so_signoff3, runs/signoff_full.rst): 29 checks pass, DRC and LVS among them, signoff/pending holds no row, and the own checks (floorplan and scan targets, four-state reset, scan shift, idle power) pass. Setup at the slow corner meets with +0.249 ns, hold at the fast corner with +0.092 ns, and no slew, capacitance or fanout limit is broken. The RTL is frozen at commit 15d1d52. The routed block is repaired on the parasitics that sign-off itself extracts, in two ECO stages after detailed routing (runs/eco_signoff_parasitics.rst). The block is flat, so its own timing is its flat timing.
 
 ## RTL freeze and outline
 
@@ -12,38 +12,40 @@ The RTL is frozen at commit 15d1d52, and the outline with it: core 2241.12 x 172
 
 ## Targets and results
 
-Figures are from the `make signoff` run so_signoff1 on commit b3cc452 unless the row says otherwise.
+Figures are from the `make signoff` run so_signoff3 on commit 099b394 unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at slow_1p08V_125C, func | 7.548 ns, no negative slack | -1.177 ns, 103 of 18,945 endpoints (south band: output skid, BIST south join and hubs) | so_signoff1 |
-| Setup at typ_1p20V_25C, func | no negative slack | met | so_signoff1 |
-| Recovery at slow, func | no negative slack | -0.692 ns, 37 of 648 endpoints (BIST unit's reset) | so_signoff1 |
-| Hold at fast_1p32V_m40C | no negative slack | +0.097 ns | so_signoff1 |
-| Scan shift at 25 MHz | no negative slack | met | so_signoff1 |
-| Throughput | at most 512 cycles a tone (LANES = 8) | 512 | bench run workload, so_signoff1 |
-| Stall | no beat lost or repeated | every beat once and bit-exact under random and single-cycle `out_ready` pulses, also with every clock gate held open | bench runs stalls (seeds 1 to 3), so_signoff1 |
-| Idle power | idle at most 15% of sustained | 11.89% (14.397 of 121.068 mW of standard-cell power) | idle power check on the routed netlist with the typical-corner parasitics of so_signoff1 |
-| Outline | rectangle about 1.3:1, 62% at the start | core 2241.12 x 1723.68 um (1.300:1), 62.0%; die 2261.28 x 1746.36 um | floorplan and scan targets check on the routed DEF, so_signoff1 |
+| Clock, setup at slow_1p08V_125C, func | 7.548 ns, no negative slack | +0.249 ns | so_signoff3 |
+| Setup at typ_1p20V_25C, func | no negative slack | +1.912 ns | so_signoff3 |
+| Recovery and removal, func | no negative slack | met at every corner | so_signoff3 |
+| Hold at fast_1p32V_m40C | no negative slack | +0.092 ns | so_signoff3 |
+| Scan shift at 25 MHz | no negative slack | +16.202 ns setup at slow, hold +0.092 ns at fast | so_signoff3 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | none broken, both modes, every corner | so_signoff3 |
+| Throughput | at most 512 cycles a tone (LANES = 8) | 512 | bench run workload, so_signoff3 |
+| Stall | no beat lost or repeated | every beat once and bit-exact under random and single-cycle `out_ready` pulses, also with every clock gate held open | bench runs stalls (seeds 1 to 3), so_signoff3 |
+| Idle power | idle at most 15% of sustained | 11.93% (14.386 of 120.579 mW of standard-cell power) | idle power check on the routed netlist with the typical-corner parasitics of so_signoff3 |
+| Power | (recorded) | 121.68 mW on the workload at the typical corner | so_signoff3 |
+| Outline | rectangle about 1.3:1, 62% at the start | core 2241.12 x 1723.68 um (1.300:1), 62.0%; die 2261.28 x 1746.36 um | floorplan and scan targets check on the routed DEF, so_signoff3 |
 | Pins | input west, output east, clock, reset, scan and BIST south | 195 pins on their edges | same check |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, no wire on TopMetal2 | same check, sign-off routing |
-| Static IR drop | at most 3% per rail | 0.21% on VDD, 0.35% on VSS, at 122.16 mW on the workload | so_signoff1 |
-| DRC and LVS | clean | clean (the kit's decks; the SRAM macros are black boxes, and density was not checked) | so_signoff1 |
-| Equivalence | final netlist equal to the RTL, scan held off | proved (two jobs through the synthesized netlist) | `make check-equiv`, CI dry run of commit b3cc452 |
-| Size | about 105,000 cells (estimate) | 88,268 synthesized, 106,389 placed without fill | synthesis, so_signoff1 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | so_signoff1 |
-| Coverage | 90% of lines and branches | 98.3% and 98.0% | so_signoff1 |
-| Four-state reset check | no control output unknown after reset | passes | reset check on the routed netlist, so_signoff1 |
-| Scan shift | a pattern through each of eight chains | passes, chains of 1,110 and 1,111 flops, each ending on a register with a reset | scan shift check on the routed layout, so_signoff1 |
-| Macro clock ahead of registers | about 0.7 ns | 0.70 to 0.79 ns at slow, mean register arrival 2.25 ns | clock report of the routed layout of commit b3cc452 |
+| Static IR drop | at most 3% per rail | 0.097% on VDD, 0.180% on VSS, at 121.68 mW on the workload | so_signoff3 |
+| DRC and LVS | clean | clean (the kit's decks; the SRAM macros are black boxes, and density was not checked) | so_signoff3 |
+| Equivalence | final netlist equal to the RTL, scan held off | proved (two jobs through the synthesized netlist) | `make check-equiv`, CI dry run of commit 099b394 |
+| Size | about 105,000 cells (estimate) | 88,268 synthesized, 107,076 placed without fill | synthesis, so_signoff3 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | so_signoff3 |
+| Coverage | 90% of lines and branches | 98.3% and 98.0% | so_signoff3 |
+| Four-state reset check | no control output unknown after reset | passes | reset check on the routed netlist, so_signoff3 |
+| Scan shift | a pattern through each of eight chains | passes, chains of 1,110 and 1,111 flops, each ending on a register with a reset | scan shift check on the routed layout, so_signoff3 |
+| Macro clock ahead of registers | about 0.7 ns | 0.70 to 0.79 ns at slow, mean register arrival 2.25 ns | clock report of the routed layout of commit b3cc452; the ECO stages change no clock buffer or gate and no clock net's pins, but resize or move 51 of the registers and route their clock nets again, and sign-off's clocks check passes (so_signoff3) |
 
 ## Open
 
-- Setup at the slow corner (-1.177 ns, 103 endpoints): the output link's skid registers beside the east pins take the read words of both shadow banks under one select across the south band, and the BIST south join and hubs wait on nets that the repair buffered across a pair of macro rows. Recovery (-0.692 ns) of the BIST unit's reset registers along the same band. Slew (52 pins, worst 3.13 ns) and capacitance (one pin, 622.6 fF) on long nets round the macro rows. Each stands in signoff/pending; runs/route_reset_bist_hubs.rst gives the paths and the two trials that did not help.
-- The flow's own timing reads better than sign-off's on the long nets round the macro rows (+0.226 ns against -1.177 ns), because sign-off extracts the slow corner with 12% more capacitance and the repair's buffer trees take ways that the global route cannot.
-- The idle power ratio rose from 6.88% to 11.89% of the sustained power, since about 820 registers for BIST, the shadow bank writes and the reset branches run on the free clock; it stays under the 15% limit.
-- Not checked: metal density (the sign-off DRC leaves it out), the inside of the SRAM macros in DRC and LVS, a stricter antenna deck for nets into the macros, whose LEF has no antenna figures, and gate-level simulation with delays. The equivalence proof holds scan_en at 0 and leaves the scan chains to the scan shift check.
-- The whole `make signoff` has not been run again since the baseline of the record check was written; a run of the checks that give its figures then passed the record check (so_record2).
+- Not checked: metal density (the sign-off DRC leaves it out), the inside of the SRAM macros in DRC and LVS, and gate-level simulation with delays. The equivalence proof holds scan_en at 0 and leaves the scan chains to the scan shift check. Sign-off's rtl check rests 1,177 of 30,134 compare points on random cycles.
+- A stricter antenna deck for nets into the macros, whose LEF has no antenna figures (the kit's deck without the credit for protection diodes), found nothing in the hand-off GDS; that deck is no check of the project and was not seen to fail on a bad input (runs/eco_signoff_parasitics.rst).
+- The route stage's own routed timing reads better than sign-off's on the long nets round the macro rows, since sign-off extracts the slow corner with 12% more capacitance; the ECO stages close that gap by repairing on sign-off's own parasitics, and nets that they route anew may use the narrow gaps between the macros, which the route stage kept closed.
+- The idle power ratio is 11.93% of the sustained power, under the 15% limit; about 820 registers for BIST, the shadow bank writes and the reset branches run on the free clock.
+- Bits 0 to 12 of each lane's result register never reach the output (26 flops a lane serve no function).
 
 Records of every run that decided something are in runs/, with runs/table.rst as the index.
 
@@ -53,11 +55,11 @@ Records of every run that decided something are in runs/, with runs/table.rst as
 |---|---|
 | `make ci` | The checks of every landing (the test command; `.ci/run` calls it): function checks with coverage and mutants, model self-test, the flow at full size through detailed routing and GDS, equivalence of its final netlist with the RTL, the floorplan and scan targets, early sign-off on the placed DEF, and sign-off of placement, macros, grid, routing, clocks, slack and electrical against signoff/pending |
 | `make synth`, `make floorplan`, `make place` | Synthesis, floorplan with power grid and scan flops, placement with scan chains |
-| `make cts`, `make grt`, `make route` | Clock tree, global route, detailed route with the hand-off DEF, netlist, GDS and picture |
+| `make cts`, `make grt`, `make route` | Clock tree, global route, detailed route, the two ECO stages on sign-off's parasitics, and the hand-off DEF, netlist, GDS and picture |
 | `make check-floorplan` | Floorplan and scan targets on the placed design |
 | `make netlist-checks` | Four-state reset check, scan shift through every chain, idle power ratio |
 | `make check-equiv` | Equivalence of the final netlist with the RTL, scan shift held off |
-| `make signoff` | Rebuilds the block to GDS, runs the whole sign-off, then the floorplan and scan targets, the four-state reset check, the scan shift and the idle power ratio on the routed layout; not part of CI (about two hours) |
+| `make signoff` | Rebuilds the block to GDS, runs the whole sign-off, then the floorplan and scan targets, the four-state reset check, the scan shift and the idle power ratio on the routed layout; not part of CI (about two hours). `SIGNOFF_ARGS=--record` renews the record check's baseline after a change that moves the main figures |
 | `signoff run signoff/malatya_vpc.toml` | The sign-off |
 
 Each stage is redone only when the content of its inputs changes. `build/` holds every result and is never committed; it may be a link to a cache folder. `python3 model/gen_seed.py` and `python3 model/gen_cases.py` regenerate the seed table and the test cases.
@@ -73,7 +75,7 @@ The tools needed are the installed synthesis, place-and-route, simulation and eq
 | model/ | Bit-exact Python reference model, seed table and case generators |
 | tests/cases/ | Generated test cases; tests/netlist/ benches of the netlist checks |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | Floorplan, power grid, scan, placement, clock tree and routing stages |
+| flow/ | Floorplan, power grid, scan, placement, clock tree, routing and ECO stages |
 | tools/ | Everything specific to the installed tools |
 | scripts/ | Own checks and the CI driver |
 | signoff/ | Sign-off configuration, the specification's limits and the list of open items (pending) |

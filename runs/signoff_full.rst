@@ -74,7 +74,9 @@ so_record5
 ~~~~~~~~~~
 
 Run: ``signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions,record`` on
-commit e00a4d4, which holds the new baseline, and the same layout. RESULT_RECORD5
+commit e00a4d4, which holds the new baseline, and the same layout: record 19 of 19 items passed (every
+figure within 2% of the baseline, a slack within 2% of the period), with bench, size, placement,
+routing, power, slack, constrained and exceptions passing, ``SIGNOFF PARTIAL`` as ``--only`` gives.
 
 so_signoff1
 -----------

@@ -54,7 +54,7 @@ The last column names the run that covers each row. Layout rows name the run tha
      - high
      - The 512x32 macros were timed with the 256x32 read delay (5.32 ns). Theirs is 6.62 ns, and with 5% OCV, 230 ps uncertainty and 0.3 ns setup the row bank broadcast and both output streams keep about 0.07 ns before skew and wire.
      - Planned skew: every macro clocked about 0.7 ns ahead of its registers, read registers at the macro pins with no logic between. This also eases the large input hold at the slow corner.
-     - Routed timing at the slow corner in the whole sign-off of the frozen RTL (so_signoff3, runs/signoff_full.rst): setup met with +0.249 ns, so no path from a bank's read data fails, and every macro takes its clock 0.70 to 0.79 ns ahead of the mean register arrival (clock report of the routed layout of commit b3cc452, whose clock buffers and gates the ECO stages keep)
+     - Routed timing at the slow corner in the whole sign-off of the frozen RTL (so_signoff3, runs/signoff_full.rst): setup met with +0.249 ns, so no path from a bank's read data fails, and every macro takes its clock 0.76 to 0.81 ns ahead of the mean register arrival (clock report of the hand-off on the parasitics of so_signoff3, clk_handoff)
    * - R9
      - medium
      - Bands sized to 65% of the synthesized area end near 81% after the scan swap, the clock tree and repair, which is too dense to route.

@@ -73,6 +73,13 @@ wire reaches farthest beyond its pins, which is where it turns to go round a mac
    * - so_signoff3
      - ``make signoff SIGNOFF_ARGS=--record`` on commit 099b394 (signoff_full.rst)
      - SIGNOFF PASS, 29 checks passed
+   * - clk_handoff
+     - flow/clock_report.tcl in a session of the hand-off DEF of so_signoff3 with its slow and fast
+       parasitics (``read_tree_stage``, ``read_spef -corner`` for each, ``report_clock_plan``)
+     - slow: 8,881 registers, arrival 2.280 to 2.895 ns, mean 2.403 ns, the 193 port registers within
+       0.164 ns of it, banks 0.758 to 0.814 ns ahead; fast: mean 1.044 ns, port registers within
+       0.086 ns, banks 0.309 to 0.364 ns ahead. The route stage's own report (its own extraction) had
+       read a mean of 2.251 ns and banks 0.697 to 0.789 ns ahead at slow
    * - strict antenna deck (own run)
      - the kit's antenna deck with the credit for protection diodes taken out, run by
        KLayout on the hand-off GDS (``-rd topcell=malatya_vpc``), 50 min

@@ -37,7 +37,7 @@ Figures are from the `make signoff` run so_signoff3 on commit 099b394 unless the
 | Coverage | 90% of lines and branches | 98.3% and 98.0% | so_signoff3 |
 | Four-state reset check | no control output unknown after reset | passes | reset check on the routed netlist, so_signoff3 |
 | Scan shift | a pattern through each of eight chains | passes, chains of 1,110 and 1,111 flops, each ending on a register with a reset | scan shift check on the routed layout, so_signoff3 |
-| Macro clock ahead of registers | about 0.7 ns | 0.70 to 0.79 ns at slow, mean register arrival 2.25 ns | clock report of the routed layout of commit b3cc452; the ECO stages change no clock buffer or gate and no clock net's pins, but resize or move 51 of the registers and route their clock nets again, and sign-off's clocks check passes (so_signoff3) |
+| Macro clock ahead of registers | about 0.7 ns | 0.76 to 0.81 ns at slow, mean register arrival 2.40 ns; port registers within 0.164 ns of the mean | clock report (flow/clock_report.tcl) of the hand-off on the parasitics of so_signoff3, run clk_handoff |
 
 ## Open
 

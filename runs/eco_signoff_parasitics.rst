@@ -70,6 +70,9 @@ wire reaches farthest beyond its pins, which is where it turns to go round a mac
      - ``.ci/run`` in a clean clone with an empty build folder and an empty HOME
      - 7 passed, 0 failed; flow 1,248 s, same hand-off DEF (3347fed9...); layout sign-off PARTIAL with
        slack and electrical passing and no pending row
+   * - CI dry run, commit a9876c5
+     - the same, on the commit that records so_signoff3 (later commits change only records and documents)
+     - 7 passed, 0 failed in about 48 minutes (flow 1,232 s), same hand-off DEF (3347fed9...)
    * - so_signoff3
      - ``make signoff SIGNOFF_ARGS=--record`` on commit 099b394 (signoff_full.rst)
      - SIGNOFF PASS, 29 checks passed

@@ -85,10 +85,10 @@ route: grt
 		signoff run signoff/malatya_vpc.toml --only parasitics -D layout=$(ROUTED) -j $(THREADS) --out $(BUILD)/extract/run
 	$(STAGE) eco --folder $(BUILD)/eco \
 		--inputs $(BUILD)/route/route.def $(SPEFS)/slow_1p08V_125C.spef $(SPEFS)/fast_1p32V_m40C.spef \
-			$(FLOW_COMMON) flow/eco.tcl flow/route_layers.tcl \
+			$(FLOW_COMMON) $(PNR_ECO_REPAIR) flow/eco.tcl flow/route_layers.tcl \
 		--outputs $(BUILD)/eco/repair.def $(REPAIRED)/malatya_vpc.def $(REPAIRED)/malatya_vpc.v -- \
 		env FLOW_ECO_STEP=repair FLOW_ROUTE=$(BUILD)/route/route.def FLOW_SPEF_DIR=$(SPEFS) FLOW_OUT=$(BUILD)/eco \
-			FLOW_FINAL=$(REPAIRED) $(PNR) flow/eco.tcl
+			FLOW_FINAL=$(REPAIRED) FLOW_ECO_REPAIR=$(PNR_ECO_REPAIR) $(PNR) flow/eco.tcl
 	$(STAGE) extract2 --folder $(BUILD)/extract2 \
 		--inputs $(REPAIRED)/malatya_vpc.def $(SIGNOFF_CONFIG) $(CONSTRAINTS) \
 		--outputs $(SPEFS2)/slow_1p08V_125C.spef $(SPEFS2)/fast_1p32V_m40C.spef -- \

@@ -137,7 +137,12 @@ if {$step eq "repair"} {
     # Slew and load first, keeping the margins of the global route; then setup and recovery with the
     # clock tree as built (port budgets) and no new placement of the die; last hold.
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup -skip_last_gasp -skip_placing_again -setup_margin $eco_setup_margin
+    # The setup repair's own options stand in a file of the layout tool's that the make file names.
+    if {[info exists ::env(FLOW_ECO_REPAIR)]} {
+        source $::env(FLOW_ECO_REPAIR)
+    } else {
+        repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
+    }
     repair_timing -hold -hold_margin 0.0
 } elseif {$step eq "detours"} {
     repeat_detours

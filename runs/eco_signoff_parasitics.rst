@@ -73,6 +73,11 @@ wire reaches farthest beyond its pins, which is where it turns to go round a mac
    * - CI dry run, commit a9876c5
      - the same, on the commit that records so_signoff3 (later commits change only records and documents)
      - 7 passed, 0 failed in about 48 minutes (flow 1,232 s), same hand-off DEF (3347fed9...)
+   * - make route, commit 38db25d
+     - the setup repair call of the ECO's repair step taken from a file among the tools; the stages
+       eco and detours redone in the clone of so_signoff3
+     - the same repaired DEF (d8055486...) and hand-off DEF (3347fed9...) as before, so so_signoff3
+       holds for the layout of this commit
    * - so_signoff3
      - ``make signoff SIGNOFF_ARGS=--record`` on commit 099b394 (signoff_full.rst)
      - SIGNOFF PASS, 29 checks passed

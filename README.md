@@ -4,7 +4,7 @@ malatya-vpc is the precoder coefficient engine of a 16-line VDSL2 vectoring proc
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off.** `make signoff` on commit 099b394 ended `SIGNOFF PASS` (run so_signoff3, runs/signoff_full.rst): 29 checks pass, DRC and LVS among them, signoff/pending holds no row, and the own checks (floorplan and scan targets, four-state reset, scan shift, idle power) pass. Setup at the slow corner meets with +0.249 ns, hold at the fast corner with +0.092 ns, and no slew, capacitance or fanout limit is broken. The RTL is frozen at commit 15d1d52. The routed block is repaired on the parasitics that sign-off itself extracts, in two ECO stages after detailed routing (runs/eco_signoff_parasitics.rst). The block is flat, so its own timing is its flat timing.
+**Status: signed off.** `make signoff` on commit 099b394 ended `SIGNOFF PASS` (run so_signoff3, runs/signoff_full.rst), and the flow of every later commit gives the same hand-off DEF (runs/eco_signoff_parasitics.rst): 29 checks pass, DRC and LVS among them, signoff/pending holds no row, and the own checks (floorplan and scan targets, four-state reset, scan shift, idle power) pass. Setup at the slow corner meets with +0.249 ns, hold at the fast corner with +0.092 ns, and no slew, capacitance or fanout limit is broken. The RTL is frozen at commit 15d1d52. The routed block is repaired on the parasitics that sign-off itself extracts, in two ECO stages after detailed routing (runs/eco_signoff_parasitics.rst). The block is flat, so its own timing is its flat timing.
 
 ## RTL freeze and outline
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own timing unless the row says sign-off. Area is cell area without fill, macros apart (1.222 mm2).
+One row a run that decided something. layout.png beside this table is the picture that ``make route`` writes of the hand-off of so_signoff3 (``build/flow/final/malatya_vpc.png``), scaled to 640 pixels wide by ``convert -resize 640x``. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own timing unless the row says sign-off. Area is cell area without fill, macros apart (1.222 mm2).
 
 .. list-table::
    :header-rows: 1

@@ -243,3 +243,4 @@ ci:
 	scripts/ci.sh
 
 include flow/picture.mk
+include eco/eco1_layout.mk

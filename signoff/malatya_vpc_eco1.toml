@@ -1,13 +1,17 @@
 include = "signoff/malatya_vpc.limits.toml"
-design = "build/eco1/src/design.json"
+design = "$design"
 
 # Release 1.1: the ECO on release 1.0's hand-off layout. make eco1-source writes the patched copy of the
-# RTL, model, cases and testbench, make eco1 the resynthesized netlist and the changed layout.
+# RTL, model, cases and testbench, make eco1 the resynthesized netlist and the changed layout. With
+# -D design=design.json -D synth=build/flow/synth/synth.v -D layout=build/flow/final the same checks
+# judge release 1.0, for figures that compare.
 [vars]
+design = "build/eco1/src/design.json"
+synth = "build/eco1/synth/synth.v"
 layout = "build/eco1/final"
 
 [files]
-synth = "build/eco1/synth/synth.v"
+synth = "$synth"
 def = "$layout/malatya_vpc.def"
 gds = "$layout/malatya_vpc.gds"
 
@@ -42,3 +46,34 @@ reason = "the reset port asserts asynchronously and is released through the two-
 [power]
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# The ECO keeps release 1.0's pins, outline, clock tree and placement, and the supply straps on TopMetal1
+# that the chip connects to. The cell that the patch leaves without loads is removed. The ECO stage
+# counts fill too and holds its own count to the same bounds (flow/eco_apply.tcl).
+[frozen]
+start = "build/flow/final/malatya_vpc.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["TopMetal1", "TopVia1"]
+except = ["_2350_"]
+reason = "_2350_ drove only the group set's select, whose loads the patch moves onto an inverter of the existing registers_good and not HOLD net; sign-off counts no fill, so the fill cell that the inverter displaces is not named here"
+
+# Size of the ECO, from the frozen check's figures
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 300
+
+[[goal]]
+figure = "cells_resized"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500

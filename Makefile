@@ -241,3 +241,5 @@ signoff: route
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+include eco/eco1.mk

@@ -2,7 +2,7 @@
 malatya-vpc interface
 =======================
 
-The engine takes channel matrices and configuration words on a 32-bit valid/ready link at the west edge and returns precoder coefficients, one complete two-tone group at a time, on a 32-bit valid/ready link at the east edge. The arithmetic behind the output values is in doc/plan.rst, and the model in model/vpc_model.py is the bit-exact reference.
+The engine takes channel matrices and configuration words on a 32-bit valid/ready link at the west edge and returns precoder coefficients, one complete two-tone group at a time, on a 32-bit valid/ready link at the east edge. The arithmetic behind the output values is in doc/plan.rst, and the model in model/vpc_model.py, with the patch of release 1.1 applied, is the bit-exact reference. This document specifies release 1.1.
 
 Ports
 =====
@@ -257,7 +257,9 @@ A configuration word writes its register when it leaves the input skid, in strea
 
 The stored parity is ``in_data[16]`` XOR the XOR of the value bits that the register does not store (value[15:1] for CTRL). A register is correct when its stored bits and stored parity XOR to 0, that is, when the written ``in_data[16:0]`` had even parity.
 
-At each group start all three registers are checked. With all correct and HOLD = 0, the group uses LINE_EN and POWER_FLOOR, and they become the working set. With all correct and HOLD = 1, the group uses the working set. With any register wrong, the group uses 0xFFFF and 0x0040, the working set is not changed, and ``cfg_err`` is high for one cycle. A wrong register stays wrong until it is rewritten. A reset restores every register and the working set to the reset values.
+At each group start all three registers are checked. With all correct and HOLD = 0, the group uses LINE_EN and POWER_FLOOR, and they become the working set. With all correct and HOLD = 1, the group uses the working set. With any register wrong, the group uses the working set whatever HOLD says, the working set is not changed, and ``cfg_err`` is high for one cycle. A wrong register stays wrong until it is rewritten. A reset restores every register and the working set to the reset values, so a group start that finds a wrong register before the first correct start after a reset gives its group 0xFFFF and 0x0040.
+
+This is the rule of release 1.1. In release 1.0 a group start that found a wrong register gave its group the reset values 0xFFFF and 0x0040 instead of the working set. ``cfg_err`` and everything else seen at the ports are the same in both releases.
 
 ``cfg_err`` rises a few cycles after the group's ``in_first`` beat leaves the input skid, more when ``out_ready`` holds the engine. The number of cycles in which ``cfg_err`` is high equals the number of group starts that found a wrong register.
 
@@ -313,7 +315,11 @@ Where requests meet
    * - ``in_first`` during the odd tone (the current group has 257 to 511 matrix beats)
      - The same. The partial odd tone is discarded
    * - Two erroneous group starts close together
-     - One ``cfg_err`` cycle each, possibly adjacent
+     - One ``cfg_err`` cycle each, possibly adjacent. Both groups use the working set
+   * - A wrong register at a group start while HOLD = 1
+     - The group uses the working set and ``cfg_err`` pulses. A register repaired while HOLD is 1 enters the working set at the first correct start after HOLD is cleared
+   * - A wrong register at the start of a group that is later abandoned
+     - ``cfg_err`` pulses for that start, and the working set is not changed
    * - ``out_ready`` low while the beat on the port has ``out_first`` or ``out_last``
      - The beat is held with its flags and ``out_group`` until ``out_ready`` is high, and transfers once. The next group's ``out_first`` can follow an ``out_last`` in the next cycle
    * - Reset while beats flow on both links

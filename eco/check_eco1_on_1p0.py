@@ -116,7 +116,7 @@ for name, plusargs in runs:
         print(f"  1.0: the run did not complete (simulator exit {status}), log {work}/{name}_1.0.log")
         failed = True
     elif verdict == "PASS":
-        print(f"  1.0: BENCH PASS, so the run does not tell the releases apart")
+        print("  1.0: BENCH PASS, so the run does not tell the releases apart")
         failed = True
     elif not mismatches and not counts:
         print(f"  1.0: BENCH FAIL for another reason than the coefficients or cfg_err, log {work}/{name}_1.0.log")

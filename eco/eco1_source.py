@@ -31,6 +31,10 @@ def case_digests():
 
 
 # FRESH COPY
+# The folder is emptied first, so it must hold no file of the repository.
+tracked = subprocess.run(["git", "ls-files", "--", out], capture_output=True, text=True).stdout
+if out in ("", ".") or tracked:
+    sys.exit(f"{out} holds files of the repository, so it cannot take the copy")
 shutil.rmtree(out, ignore_errors=True)
 os.makedirs(out)
 for folder in FOLDERS:

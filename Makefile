@@ -244,3 +244,4 @@ ci:
 
 include flow/picture.mk
 include eco/eco1_layout.mk
+include eco/eco1.mk

@@ -2,7 +2,7 @@
 Plan design review
 ===================
 
-The architecture plan was reviewed before any design work, with nothing but the VDSL2 vectoring requirements and the plan at hand. Concrete cases were worked through it in three passes, on ordinary operation, on limits, errors and mode changes, and on the budgets. Every fault below was shown with its failing case, and the plan was changed as stated. Rows R1 to R10 come from that review. Rows R11 to R13 come from a second review of the plan, which led to the group number, the tone tags and the error rule. Row R14 records the change of the macro rows that the first placed runs called for. Rows R18 to R22 come from a reading of the first signed-off layout and its flow.
+The architecture plan was reviewed before any design work, with nothing but the VDSL2 vectoring requirements and the plan at hand. Concrete cases were worked through it in three passes, on ordinary operation, on limits, errors and mode changes, and on the budgets. Every fault below was shown with its failing case, and the plan was changed as stated. Rows R1 to R10 come from that review. Rows R11 to R13 come from a second review of the plan, which led to the group number, the tone tags and the error rule. Row R14 records the change of the macro rows that the first placed runs called for. Rows R18 to R22 come from a reading of the first signed-off layout and its flow. Rows R23 to R30 come from the review of release 1.1's change (a wrong register keeps the working set), which worked concrete cases through the proposed RTL, ran them in the simulator and tried mutants of the changed logic before the patch was written. Rows R31 to R34 come from a reading of release 1.0's documents and records.
 
 The last column names the run that covers each row. Layout rows name the run that closed them.
 
@@ -125,3 +125,65 @@ The last column names the run that covers each row. Layout rows name the run tha
      - The layout picture showed mostly signal wiring, so the rows, pin sides, grid and bands could not be told apart.
      - The picture hides signal and clock nets and the rails, shows the straps and marks each side's span of pins.
      - runs/layout.png from the hand-off of so_signoff4
+   * - R23
+     - high
+     - The VDSL2 vectoring requirements (Function) say that a mismatch reverts the group to reset values. Release 1.1 keeps the working set instead. In parity group 0x102 (working set 0x00FF and 0x0040, HOLD = 1, POWER_FLOOR wrong) the requirements' rule enables all sixteen lines and release 1.1 only lines 0 to 7, so the coefficients differ from beat 0 on.
+     - None in the design. The change is asked for after release, so release 1.0 keeps the requirements' rule and stays buildable, and the specification states both rules and the departure (Configuration, Decisions). The requirements' text is not changed here.
+     - ``make check-eco1-on-1p0``: the changed config and parity runs fail on release 1.0's RTL and pass on the patched copy
+   * - R24
+     - low
+     - Every erroneous start of the parity case had the working floor equal to the reset floor 0x0040, and no diagonal lay below either floor, so a group that took a wrong floor on an error (the register's, or the reset floor left in the floor cone) passed every run.
+     - Row 0 of each even tone and row 15 of each odd tone in config and parity have a diagonal between the floors 0x0040 and 0x0100, and the config case keeps a working floor of 0x0800 through its errors.
+     - Mutants of the patched ``vpc_cfg``: on an error ``start_floor = floor_q`` and ``start_floor = FLOOR_RESET`` fail config and parity (so_eco1_review_mutants)
+   * - R25
+     - low
+     - The only CTRL error had HOLD read as 1, which keeps the working set under either rule. A set choice that left CTRL's parity out (``take_registers`` from LINE_EN's and POWER_FLOOR's parity and HOLD alone) passed every run. With the working set (0x00FF, 0x0040), LINE_EN 0xF0F0 and POWER_FLOOR 0x0100 correct and CTRL 0x0000 written with wrong parity, it gives the group (0xF0F0, 0x0100).
+     - Parity group 0x10D is exactly that case.
+     - The same mutant fails parity with group 0x10D and passed without it (so_eco1_review_mutants)
+   * - R26
+     - low
+     - No case had an error or HOLD before the first correct start after a reset, so the working set's reset value never reached an output. A working set reset to 0x0000 and 0x0100 passed every run.
+     - Parity group 0x0F0 starts with LINE_EN wrong before any correct start, with a row 0 diagonal below the reset floor.
+     - That mutant fails parity (so_eco1_review_mutants)
+   * - R27
+     - low
+     - No erroneous start was abandoned, and no two erroneous starts were adjacent, although the specification allows both.
+     - Parity groups 0x108 to 0x10B: a group abandoned after a wrong word inside it, two erroneous starts abandoned after 200 beats and 1 beat, and a complete erroneous group whose ``in_first`` follows the one before. The bench counts every ``cfg_err`` pulse.
+     - Bench run parity (9 pulses). The beats come from the case, but the cycle in which each leaves the skid follows the run's stalls, so adjacency holds for the present stream only
+   * - R28
+     - low
+     - The plan's group start table, the interface's register rule and ``cfg_err`` text, the model, its self-test and the case generator's expected sets still gave the reset values on an error.
+     - The specification and interface state release 1.1's rule with release 1.0's noted. The patch changes the model, its self-test and the generator, and carries the regenerated cases.
+     - ``make check-eco1-model`` (the new self-test fails on release 1.0's model), and ``make eco1-source``, which fails when the patched cases differ from what the patched generator writes
+   * - R29
+     - low
+     - Synthesis of the patched RTL differs from release 1.0's netlist in every unit (87,868 against 87,673 cells in the synthesis report), so taking its cones as they come would change cells far outside the changed registers.
+     - The ECO compares the two netlists endpoint by endpoint and changes only what the 65 changed register inputs need: one existing net carries the new select, so four pins move onto an inverter of it and one cell goes (runs/eco1.rst).
+     - The frozen check (placement, clock tree, pins) and the equivalence of the ECO's netlist with the patched RTL, in the sign-off of release 1.1
+   * - R30
+     - low
+     - With release 1.1's rule the group set always equals the working set: both reset to the same values, and every start loads the group set with what the working set is or becomes. The 32 group set registers duplicate 32 working set registers, and a mutant that swaps them cannot be caught.
+     - None. Removing them would change the released registers and scan chains, which the ECO keeps. Synthesis keeps every register, so the netlist still matches the layout.
+     - Not covered; listed here
+   * - R31
+     - medium
+     - Sign-off's power and static IR drop average the whole workload run, which ends with the 10.5 us drained window, so release 1.0's 104.71 mW reads 48% below the busy window's 154.65 mW.
+     - Release 1.1's configuration takes power over the busy window that the testbench prints. Release 1.0's layout was judged over the same window for comparison (runs/power_busy_window.rst).
+     - so_power_1p0_busy, and the power and IR drop of release 1.1's sign-off
+   * - R32
+     - low
+     - The README gave ``make signoff`` as about two hours. so_signoff4 took 68 minutes.
+     - The README gives the measured times with their runs.
+     - so_signoff4 and the release run of 1.1
+   * - R33
+     - low
+     - The README gave the mean register arrival as 2.088 ns at slow (so_record6), the release record 1.989 ns (so_signoff4), on the same DEF. 2.088 ns is the late arrival at the reference register in the slow Liberty model, which carries the 5% OCV derate (1.989 x 1.05), and 1.989 ns is sign-off's mean arrival.
+     - The README and the integration notes name each figure for what it is.
+     - so_signoff4's clocks check and the committed models
+   * - R34
+     - low
+     - The side labels of runs/layout.png ran off the frame on the east edge ("lt link: 105"), and the rulers' numbers had no unit.
+     - ``make layout-picture`` draws each side's span as a bar with its name and length in um inside the frame, from release 1.0's picture script with the rulers' text taken off.
+     - runs/layout.png, drawn again from release 1.0's hand-off
+
+The review of release 1.1's change also worked these cases through it and found them right: an error with HOLD = 1, an error at the first group start after a reset, an error on an abandoned group, an error followed by a repair under HOLD, two erroneous starts on adjacent edges, a configuration word in the cycle before the ``in_first`` beat and in the cycle after it, a word that carries ``in_first``, an error on CTRL itself with HOLD read as 0 and as 1, stalls around the group start, the first beat's combinational set path, and the ``cfg_err`` count. Where no group start meets a wrong register, release 1.1's ``vpc_cfg`` was proved equal to release 1.0's in all outputs and state, by induction on that unit alone. The first beat's set path keeps its start points, since the HOLD branch already selected the working set, and the select now comes from the parity checks through one gate level fewer.

@@ -77,3 +77,18 @@ max = 100
 [[goal]]
 figure = "nets_rerouted"
 max = 1500
+
+# Hand-off views of release 1.1, which make eco1-views writes from the changed layout. Pins and outline are
+# frozen, so its LEF must equal release 1.0's committed abstract. Its Liberty models are committed under
+# names that carry the release.
+[[rebuilt]]
+committed = "views/malatya_vpc.lef"
+built = "build/eco1/views/malatya_vpc.lef"
+
+[[rebuilt]]
+committed = "views/malatya_vpc_1.1_slow_1p08V_125C.lib"
+built = "build/eco1/views/malatya_vpc_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/malatya_vpc_1.1_fast_1p32V_m40C.lib"
+built = "build/eco1/views/malatya_vpc_fast_1p32V_m40C.lib"

@@ -43,6 +43,15 @@ step function verdict "$build/ci/function.log" \
 # MODEL SELF-TEST
 step model python3 model/test_model.py
 
+# RELEASE 1.1: THE PATCHED COPY, ITS BENCH AND MODEL, ITS CHANGED RUNS ON RELEASE 1.0, ITS STALL CHECKS
+step eco1-source make eco1-source
+step eco1-function verdict "$build/ci/eco1_function.log" \
+    signoff run signoff/malatya_vpc_eco1.toml --only lock,design,bench -j "$threads" --out "$build/ci/eco1_function"
+step eco1-model make check-eco1-model
+step eco1-on-1p0 make check-eco1-on-1p0
+step eco1-stall-hold make check-eco1-stall-hold THREADS="$threads"
+step eco1-stall-late make check-eco1-stall-late
+
 # STALL CHECKS ON A COPY WHOSE HOLD COMES ONE CYCLE LATE
 step stall-late make check-stall-late
 
@@ -65,6 +74,13 @@ step early verdict "$build/ci/early.log" \
 # ROUTED LAYOUT: PLACEMENT, MACROS, GRID, ROUTING, CLOCKS, SLACK AND ELECTRICAL, AGAINST THE PENDING LIST
 step layout verdict "$build/ci/layout.log" \
     signoff run signoff/malatya_vpc.toml --only placement,macros,grid,routing,clocks,slack,electrical -j "$threads" --out "$build/ci/layout"
+
+# RELEASE 1.1: THE ECO ON THE LAYOUT ROUTED ABOVE, THE EQUIVALENCE OF ITS NETLIST WITH THE PATCHED RTL, AND
+# ITS FROZEN CELLS, ROUTING, SLACK AND ELECTRICAL CHECKS AGAINST THE PENDING LIST
+step eco1-layout make eco1-layout THREADS="$threads"
+step eco1-equiv make check-eco1-equiv EQUIV_THREADS="$threads"
+step eco1-check verdict "$build/ci/eco1_layout.log" \
+    signoff run signoff/malatya_vpc_eco1.toml --only frozen,routing,slack,electrical -j "$threads" --out "$build/ci/eco1_layout"
 
 echo
 if [ "$failed" -gt 0 ]; then

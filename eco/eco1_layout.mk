@@ -60,3 +60,22 @@ eco1-signoff: eco1-layout
 	env BUILD=$(BUILD) ECO=$(ECO1) SIGNOFF_OUT=$(dir $(BUILD))signoff_eco1 THREADS=$(THREADS) NETLIST_SIM=$(NETLIST_SIM) \
 		SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SLOW_CELLS=$(SLOW_CELLS) LANE_LEF=$(word 1,$(BANK_LEFS)) \
 		BANK_LEF=$(word 2,$(BANK_LEFS)) CELL_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef eco/signoff.sh
+
+# TIMING OF THE CHANGED ENDPOINTS, BEFORE AND AFTER
+# Setup and hold of the register inputs whose function the ECO changed, on release 1.0's and release
+# 1.1's layouts, each at the slow and the fast corner with the parasitics that make views and make
+# eco1-views extracted.
+.PHONY: eco1-paths
+eco1-paths:
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["endpoints_changed"]))' \
+		$(ECO1_PLAN)/prediction.json > $(ECO1_PLAN)/endpoints.txt
+	for release in 1.0:$(FINAL):$(BUILD)/views 1.1:$(ECO1_FINAL):$(ECO1)/views; do \
+		set -- $$(echo $$release | tr : ' '); name=$$1; layout=$$2; views=$$3; \
+		for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+			log=$(ECO1_PLAN)/paths_$${name}_$$corner.log; \
+			env PATHS_CORNER=$$corner PATHS_DEF=$$layout/malatya_vpc.def \
+				PATHS_SPEF=$$views/extract/run/parasitics/$$corner.spef PATHS_ENDPOINTS=$(ECO1_PLAN)/endpoints.txt \
+				openroad -no_splash -threads $(THREADS) -exit eco/eco1_paths.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+			echo "release $$name, $$corner:"; grep -E '^(FIGURE|worst)' $$log; \
+		done; \
+	done

@@ -197,11 +197,12 @@ def leaf_vector(key):
     seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
     generator = np.random.default_rng(seed)
     words = generator.integers(0, 2**64, size=(3, WORDS), dtype=np.uint64)
+    # Each signal leans to 1 in about a quarter of the words and to 0 in another quarter, chosen apart
+    # for every signal, so that wide ANDs and ORs and compares against mixed constants also toggle.
+    lean = generator.integers(0, 4, size=WORDS)
     vector = words[0].copy()
-    # A quarter of the patterns lean to 1 and a quarter to 0, so that wide ANDs and ORs also toggle.
-    quarter = WORDS // 4
-    vector[quarter:2 * quarter] |= words[1][quarter:2 * quarter] | words[2][quarter:2 * quarter]
-    vector[2 * quarter:3 * quarter] &= words[1][2 * quarter:3 * quarter] & words[2][2 * quarter:3 * quarter]
+    vector[lean == 1] |= words[1][lean == 1] | words[2][lean == 1]
+    vector[lean == 2] &= words[1][lean == 2] & words[2][lean == 2]
     return vector
 
 
@@ -431,6 +432,14 @@ def main():
             added_loads[choice] += count
             mapped[net] = ("old", choice)
             return mapped[net]
+        # A cell of the new netlist whose inputs the layout already carries is one cell at the same depth,
+        # which is taken before an inverter behind an existing net.
+        instance, pin = new.driver.get(net, ("port", None))
+        if instance != "port" and new.kind(instance) == "logic":
+            cell, pins = new.instances[instance]
+            if all(any(room(c, 1) for c in by_signature.get(new_signature[pins[p]].tobytes(), []))
+                   for p in library[cell]["inputs"]):
+                return build(net, near)
         complement = [c for c in by_signature.get((~vector).tobytes(), []) if room(c, 1)]
         if complement:
             source = nearest(complement, near)
@@ -441,6 +450,9 @@ def main():
             new_cells[name] = {"master": "sg13g2_inv_1", "pins": {"A": ("old", source), "Y": ("new", output)}}
             mapped[net] = ("new", output)
             return mapped[net]
+        return build(net, near)
+
+    def build(net, near):
         instance, pin = new.driver[net]
         if instance == "port" or new.kind(instance) != "logic":
             fail(f"net {net} of {args.new} starts at {instance}/{pin}, which the layout has nowhere")
@@ -642,6 +654,10 @@ def main():
         rewired.append((key, old_endpoints[key], result))
     print(f"eco_cone: {len(chosen)} rectification points cover {len(changed) - len(uncovered)} endpoints, "
           f"{len(uncovered)} take their whole cone")
+    # Every endpoint behind a chosen point gets new logic, also where the random patterns saw no change.
+    reached = sorted(set().union(*[forward(net)[1] for net, source, covered, cost, order in chosen]) | uncovered) \
+        if chosen or uncovered else []
+    print(f"eco_cone: {len(reached)} endpoints lie behind the changed nets")
 
     # CELLS LEFT WITHOUT LOADS
     loads = {net: len(pins) for net, pins in old.loads.items()}
@@ -824,6 +840,7 @@ def main():
     report = {
         "endpoints_compared": len(new_endpoints),
         "endpoints_changed": changed,
+        "endpoints_behind_change": reached,
         "cells_added_logic": len(new_cells),
         "cells_added_fill_at_most": fill_added,
         "cells_removed_logic": removed,

@@ -55,7 +55,7 @@ start = "build/flow/final/malatya_vpc.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1"]
 except = ["_2350_"]
-reason = "_2350_ drove only the group set's select, whose loads the patch moves onto an inverter of the existing registers_good and not HOLD net; sign-off counts no fill, so the fill cell that the inverter displaces is not named here"
+reason = "_2350_ drove only the select of the group set, whose loads the patch moves onto a buffer of the existing net that is registers_good and not HOLD, in the same sites"
 
 # Size of the ECO, from the frozen check's figures
 [[goal]]

@@ -34,4 +34,4 @@ malatya_vpc_eco1,power_mw,154.653
 malatya_vpc_eco1,setup_slack_ns,0.160829
 malatya_vpc_eco1,synth_cells,87857
 malatya_vpc_eco1,timed_endpoints,39344
-malatya_vpc_eco1,wire_length_um,5.98591e+06
+malatya_vpc_eco1,wire_length_um,5.98592e+06

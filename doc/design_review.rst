@@ -158,7 +158,7 @@ The last column names the run that covers each row. Layout rows name the run tha
    * - R29
      - low
      - Synthesis of the patched RTL differs from release 1.0's netlist in every unit (87,868 against 87,673 cells in the synthesis report), so taking its cones as they come would change cells far outside the changed registers.
-     - The ECO compares the two netlists endpoint by endpoint and changes only what the 65 changed register inputs need: one existing net carries the new select, so four pins move onto an inverter of it and one cell goes (runs/eco1.rst).
+     - The ECO compares the two netlists endpoint by endpoint and changes only what the 80 changed register inputs need: one existing net carries the new select, so four pins move onto a buffer of it in the sites of the one cell that goes (runs/eco1.rst).
      - The frozen check (placement, clock tree, pins) and the equivalence of the ECO's netlist with the patched RTL, in the sign-off of release 1.1
    * - R30
      - low

@@ -276,3 +276,43 @@ One row a run that decided something. layout.png beside this table is the pictur
      - 0
      - 1.466
      - signoff_release.rst (9 passed, 0 failed, 38 min 35 s)
+   * - so_power_1p0_busy (signoff --only power,ir, busy window)
+     - 814c0d1 / 15c5f79
+     - hand-off of so_signoff4
+     -
+     -
+     -
+     -
+     -
+     - 1.466
+     - power_busy_window.rst (154.65 mW, IR 0.112% and 0.129%)
+   * - so_try_eco (ECO trial: loads onto the existing net)
+     - patch of release 1.1 / ECO on 15c5f79's hand-off
+     - ECO layout, subset sign-off
+     - +0.161 (sign-off)
+     - 0
+     - +0.079
+     - none
+     - 0
+     - 1.466
+     - eco1.rst (fanout 11 at most 8, failed)
+   * - so_eco1_record (ECO trial: inverter in fill sites, --record)
+     - patch of release 1.1 / 36dd318
+     - ECO layout, subset sign-off
+     - +0.161 (sign-off)
+     - 0
+     - +0.079
+     - none
+     - 0
+     - 1.466
+     - eco1.rst (changed endpoints +0.880)
+   * - so_eco1_record2 (ECO, buffer in the removed cell's sites, --record)
+     - patch of release 1.1 / b286058
+     - ECO layout, subset sign-off
+     - +0.161 (sign-off)
+     - 0
+     - +0.079
+     - none
+     - 0
+     - 1.466
+     - eco1.rst (1 added, 1 removed, 5 nets; changed endpoints +1.068)

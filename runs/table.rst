@@ -316,3 +316,23 @@ One row a run that decided something. layout.png beside this table is the pictur
      - 0
      - 1.466
      - eco1.rst (1 added, 1 removed, 5 nets; changed endpoints +1.068)
+   * - CI dry run, commit c8786b2 (beside so_release11)
+     - patch of release 1.1 / c8786b2
+     - hand-off, ECO, layout sign-off of both
+     - +0.161
+     - 0
+     - +0.079
+     - none
+     - 0
+     - 1.466
+     - signoff_release11.rst (18 passed, 0 failed, 75 min)
+   * - so_release11 (make eco1-signoff --release, fresh clone): release 1.1
+     - patch of release 1.1 / c8786b2
+     - GDS, ECO, views, whole sign-off
+     - +0.161
+     - 0
+     - +0.079
+     - none
+     - clean
+     - 1.466
+     - signoff_release11.rst

@@ -14,6 +14,10 @@ Runs
   so_release11 (8 threads each on 15 cores): 18 passed, 0 failed, in 75 minutes (4,535 s). Its layout
   sign-off step took 1,232 s and the ECO's frozen, routing, slack and electrical checks 1,062 s, both
   slowed by the run beside it.
+* CI dry run of commit 5da317e, which adds only documents and records to c8786b2, the same way but on
+  an otherwise idle machine: 18 passed, 0 failed, in 54 minutes (3,237 s). The flow took 984 s, release
+  1.0's layout sign-off 760 s, the ECO stage 160 s, its equivalence 75 s and its frozen, routing, slack
+  and electrical checks 796 s. Release 1.0's hand-off DEF was again cd652ff4....
 * so_eco1_record2 wrote release 1.1's rows of runs/signoff.csv on the same ECO layout in the working
   clone (runs/eco1.rst).
 

@@ -336,3 +336,13 @@ One row a run that decided something. layout.png beside this table is the pictur
      - clean
      - 1.466
      - signoff_release11.rst
+   * - CI dry run, commit 5da317e (idle machine)
+     - patch of release 1.1 / c8786b2
+     - hand-off, ECO, layout sign-off of both
+     - +0.161
+     - 0
+     - +0.079
+     - none
+     - 0
+     - 1.466
+     - signoff_release11.rst (18 passed, 0 failed, 54 min)

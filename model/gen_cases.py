@@ -4,8 +4,8 @@ import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from vpc_model import (CTRL, GROUP_BEATS, LINE_EN, LINES, POWER_FLOOR, RESET_SET, TONE_BEATS,
-                       config_data, join_word, run_stream, tone_coefficients)
+from vpc_model import (CTRL, GROUP_BEATS, LINE_EN, LINES, POWER_FLOOR, RESET_SET, TONE_BEATS, combine,
+                       config_data, first_order, join_word, run_stream, tone_coefficients)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -59,6 +59,12 @@ def saturating_diagonal(p, choice):
     return hr, hi
 
 
+def first_row_under(tone, mask_floor, first_set):
+    a = first_order(tone, *mask_floor)
+    a[0] = first_order(tone, *first_set)[0]
+    return combine(a)
+
+
 def signed_variant(entry, number):
     hr, hi = entry
     if number & 1:
@@ -103,7 +109,10 @@ class Case:
 
     # The intended set of each released group is checked against the model, and a change of set
     # must alter row 15 of the odd tone before it, so that a set applied one row early is caught.
-    def check_sets(self, released, row_sensitive):
+    # Row 0 of the even tone is scaled on the group's first beat, with a set that the first beat
+    # selects for itself. With first_sensitive, that row must show the reset values and the set of
+    # the group before wherever they differ from the group's own.
+    def check_sets(self, released, row_sensitive, first_sensitive):
         for index, (number, words) in enumerate(released):
             mask_floor = self.sets[index]
             if mask_floor is None:
@@ -111,6 +120,11 @@ class Case:
             even, odd = self.tones[index]
             assert words == tone_coefficients(even, *mask_floor) + tone_coefficients(odd, *mask_floor), \
                 f"{self.name}: group {number} does not use set {mask_floor}"
+            if first_sensitive:
+                others = {RESET_SET, self.sets[index - 1] if index > 0 else None} - {None, mask_floor}
+                for other in sorted(others):
+                    assert first_row_under(even, mask_floor, other) != words[:TONE_BEATS], \
+                        f"{self.name}: group {number:03x} is blind to set {other[0]:04x} {other[1]:04x} on its first beat"
             if row_sensitive and index + 1 < len(released):
                 following = self.sets[index + 1]
                 if following is not None and following != mask_floor:
@@ -118,9 +132,10 @@ class Case:
                     early = tone_coefficients(odd, *following)[row]
                     assert early != words[TONE_BEATS:][row], f"{self.name}: row 15 of group {number} is blind"
 
-    def write(self, row_sensitive=False):
-        released, errors = run_stream(self.beats)
-        self.check_sets(released, row_sensitive)
+    def write(self, row_sensitive=False, first_sensitive=False, errors=0):
+        released, found = run_stream(self.beats)
+        assert found == errors, f"{self.name}: {found} erroneous group starts, {errors} intended"
+        self.check_sets(released, row_sensitive, first_sensitive)
 
         expect = [f"{number:03x} {beat:03x} {word:08x}" for number, words in released for beat, word in enumerate(words)]
         stream = [f"{cfg:x} {first:x} {group:03x} {data:08x}" for cfg, first, group, data in self.beats]
@@ -130,10 +145,10 @@ class Case:
         with open(base + ".expect", "w") as handle:
             handle.write("\n".join(expect) + "\n")
         with open(base + ".meta", "w") as handle:
-            handle.write(f"{len(stream)} {len(expect)} {errors}\n")
+            handle.write(f"{len(stream)} {len(expect)} {found}\n")
 
         numbers = " ".join(f"{number:03x}" for number, _ in released)
-        print(f"{self.name}: {len(stream)} stream, {len(expect)} expect, {errors} cfg_err, groups {numbers}")
+        print(f"{self.name}: {len(stream)} stream, {len(expect)} expect, {found} cfg_err, groups {numbers}")
 
 
 # CASES
@@ -163,10 +178,12 @@ def stalls():
 def config():
     case = Case("config", 103)
 
-    # Row 15 of every odd tone gets a diagonal of 0.1, which lies between the floors 0x0040 and 0x0800.
+    # Row 0 of every even tone and row 15 of every odd tone get a diagonal of 0.1, which lies between the
+    # floors 0x0040 and 0x0800.
     def tones():
         even = case.tone()
         odd = case.tone()
+        even[0][0] = (quantize(-0.08), quantize(0.06))
         odd[15][15] = (quantize(0.06), quantize(-0.08))
         return even, odd
 
@@ -188,35 +205,81 @@ def config():
     case.write_config(3, 0x0000, first=1, group=0x7FF)
     case.group(0x014, tones(), inserts={511: [case.config(LINE_EN, 0xFFFF)]}, expect=(0x7FFE, 0x0040))
     case.group(0x015, tones(), expect=(0xFFFF, 0x0040))
-    case.write(row_sensitive=True)
+
+    # A wrong register keeps the working set from the first beat on, first a mask without line 0 and then
+    # the high floor. Every word stands right before an in_first beat.
+    case.write_config(LINE_EN, 0xFFFE)
+    case.write_config(POWER_FLOOR, 0x0800)
+    case.group(0x016, tones(), expect=(0xFFFE, 0x0800))
+    case.write_config(LINE_EN, 0x0001, good=False)
+    case.group(0x017, tones(), expect=(0xFFFE, 0x0800))
+    case.write_config(LINE_EN, 0xEFFF)
+    case.group(0x018, tones(), expect=(0xEFFF, 0x0800))
+    case.write_config(POWER_FLOOR, 0x0040, good=False)
+    case.group(0x019, tones(), expect=(0xEFFF, 0x0800))
+    case.write_config(POWER_FLOOR, 0x0040)
+    case.group(0x01A, tones(), expect=(0xEFFF, 0x0040))
+    case.write(row_sensitive=True, first_sensitive=True, errors=2)
 
 
 def parity():
     case = Case("parity", 104)
-    case.write_config(LINE_EN, 0x00FF)
-    case.group(0x100, expect=(0x00FF, 0x0040))
-    case.write_config(CTRL, 0x0001)
-    case.group(0x101, expect=(0x00FF, 0x0040))
 
-    # hold with an error, then a good rewrite
+    # Row 0 of every even tone and row 15 of every odd tone get a diagonal of 0.045, which lies between
+    # the floors 0x0040 and 0x0100.
+    def tones():
+        even = case.tone()
+        odd = case.tone()
+        even[0][0] = (quantize(0.027), quantize(0.036))
+        odd[15][15] = (quantize(-0.036), quantize(0.027))
+        return even, odd
+
+    # Error before the first correct start, while the working set holds the reset values. Row 0 of the even
+    # tone has a diagonal of 0.02 here, below the reset floor, so that the reset floor shows too.
+    even, odd = tones()
+    even[0][0] = (quantize(0.012), quantize(-0.016))
+    assert tone_coefficients(even, 0xFFFF, 0x0000) != tone_coefficients(even, *RESET_SET)
+    case.write_config(LINE_EN, 0x0FF0, good=False)
+    case.group(0x0F0, (even, odd), expect=RESET_SET)
+    case.write_config(LINE_EN, 0x00FF)
+    case.group(0x100, tones(), expect=(0x00FF, 0x0040))
+    case.write_config(CTRL, 0x0001)
+    case.group(0x101, tones(), expect=(0x00FF, 0x0040))
+
+    # hold with an error, then a repair under hold
     case.write_config(POWER_FLOOR, 0x0100, good=False)
-    case.group(0x102, expect=RESET_SET)
+    case.group(0x102, tones(), expect=(0x00FF, 0x0040))
     case.write_config(POWER_FLOOR, 0x0100)
-    case.group(0x103, expect=(0x00FF, 0x0040))
+    case.group(0x103, tones(), expect=(0x00FF, 0x0040))
 
     # no hold, error stays until rewritten
     case.write_config(CTRL, 0x0002)
     case.write_config(LINE_EN, 0xF0F0, good=False)
-    case.group(0x104, expect=RESET_SET)
-    case.group(0x105, expect=RESET_SET)
+    case.group(0x104, tones(), expect=(0x00FF, 0x0040))
+    case.group(0x105, tones(), expect=(0x00FF, 0x0040))
     case.write_config(LINE_EN, 0xF0F0)
+
+    # CTRL is wrong while HOLD reads 0, and LINE_EN and POWER_FLOOR are right and differ from the working
+    # set, so a set choice that left CTRL's parity out would take them.
+    case.write_config(CTRL, 0x0000, good=False)
+    case.group(0x10D, tones(), expect=(0x00FF, 0x0040))
 
     # Bit 0 of this word matches the parity bit, but the unstored bit 1 makes the word wrong.
     case.write_config(CTRL, 0x0003, good=False)
-    case.group(0x106, expect=RESET_SET)
+    case.group(0x106, tones(), expect=(0x00FF, 0x0040))
     case.write_config(CTRL, 0x0000)
-    case.group(0x107, expect=(0xF0F0, 0x0100))
-    case.write(row_sensitive=True)
+    case.group(0x107, tones(), expect=(0xF0F0, 0x0100))
+
+    # An abandoned group takes its set at its start, and the erroneous starts after it keep that set,
+    # abandoned ones too. The last two in_first beats follow each other.
+    case.write_config(LINE_EN, 0xBFFD)
+    case.group(0x108, tones(), count=300, inserts={100: [case.config(POWER_FLOOR, 0x0400, good=False)]})
+    case.group(0x109, tones(), count=200)
+    case.group(0x10A, tones(), count=1)
+    case.group(0x10B, tones(), expect=(0xBFFD, 0x0100))
+    case.write_config(POWER_FLOOR, 0x0040)
+    case.group(0x10C, tones(), expect=(0xBFFD, 0x0040))
+    case.write(row_sensitive=True, first_sensitive=True, errors=9)
 
 
 def mask():

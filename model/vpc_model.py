@@ -160,14 +160,14 @@ def run_stream(beats):
 
         # group start
         if first:
-            if all(parity_of(value) == parity for value, parity in registers):
-                if not registers[CTRL][0]:
-                    working = (registers[LINE_EN][0], registers[POWER_FLOOR][0])
-                group_set = working
-            else:
-                group_set = RESET_SET
+            good = all(parity_of(value) == parity for value, parity in registers)
+
+            # A wrong register keeps the working set, as HOLD does.
+            if good and not registers[CTRL][0]:
+                working = (registers[LINE_EN][0], registers[POWER_FLOOR][0])
+            if not good:
                 errors += 1
-            current = (group & 0x7FF, group_set, [])
+            current = (group & 0x7FF, working, [])
         elif current is None:
             continue
 

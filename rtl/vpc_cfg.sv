@@ -95,16 +95,18 @@ module vpc_cfg (
   logic [15:0] start_mask;
   logic [15:0] start_floor;
 
+  // A wrong register or HOLD keeps the working set.
+  logic take_registers;
+
+  assign take_registers = registers_good & !hold_q;
+
   always_comb begin
-    if (!registers_good) begin
-      start_mask = MASK_RESET;
-      start_floor = FLOOR_RESET;
-    end else if (hold_q) begin
-      start_mask = work_mask_q;
-      start_floor = work_floor_q;
-    end else begin
+    if (take_registers) begin
       start_mask = line_en_q;
       start_floor = floor_q;
+    end else begin
+      start_mask = work_mask_q;
+      start_floor = work_floor_q;
     end
   end
 
@@ -117,7 +119,7 @@ module vpc_cfg (
     end else if (start) begin
       group_mask_q <= start_mask;
       group_floor_q <= start_floor;
-      if (registers_good & !hold_q) begin
+      if (take_registers) begin
         work_mask_q <= line_en_q;
         work_floor_q <= floor_q;
       end

@@ -2,7 +2,7 @@
 Plan design review
 ===================
 
-The architecture plan was reviewed before any design work, with nothing but the VDSL2 vectoring requirements and the plan at hand. Concrete cases were worked through it in three passes, on ordinary operation, on limits, errors and mode changes, and on the budgets. Every fault below was shown with its failing case, and the plan was changed as stated. Rows R1 to R10 come from that review. Rows R11 to R13 come from a second review of the plan, which led to the group number, the tone tags and the error rule. Row R14 records the change of the macro rows that the first placed runs called for. Rows R18 to R22 come from a reading of the first signed-off layout and its flow. Rows R23 to R30 come from the review of release 1.1's change (a wrong register keeps the working set), which worked concrete cases through the proposed RTL, ran them in the simulator and tried mutants of the changed logic before the patch was written. Rows R31 to R34 come from a reading of release 1.0's documents and records.
+The architecture plan was reviewed before any design work, with nothing but the VDSL2 vectoring requirements and the plan at hand. Concrete cases were worked through it in three passes, on ordinary operation, on limits, errors and mode changes, and on the budgets. Every fault below was shown with its failing case, and the plan was changed as stated. Rows R1 to R10 come from that review. Rows R11 to R13 come from a second review of the plan, which led to the group number, the tone tags and the error rule. Row R14 records the change of the macro rows that the first placed runs called for. Rows R18 to R22 come from a reading of the first signed-off layout and its flow. Rows R23 to R30 come from the review of release 1.1's change (a wrong register keeps the working set), which worked concrete cases through the proposed RTL, ran them in the simulator and tried mutants of the changed logic before the patch was written. Rows R31 to R34 come from a reading of release 1.0's documents and records. Rows R35 to R40 come from the review of release 2.0's power plan (the specification, Power recovery), which worked stalls at the opening of a new gate, loads that end with ``run``, BIST entry and exit, resets in mid-traffic and in test mode, scan shift and the timing of the new gate enables through the plan alone, before the RTL was committed.
 
 The last column names the run that covers each row. Layout rows name the run that closed them.
 
@@ -163,8 +163,8 @@ The last column names the run that covers each row. Layout rows name the run tha
    * - R30
      - low
      - With release 1.1's rule the group set always equals the working set: both reset to the same values, and every start loads the group set with what the working set is or becomes. The 32 group set registers duplicate 32 working set registers, and a mutant that swaps them cannot be caught.
-     - None. Removing them would change the released registers and scan chains, which the ECO keeps. Synthesis keeps every register, so the netlist still matches the layout.
-     - Not covered; listed here
+     - None in release 1.1, since removing them would change the released registers and scan chains, which the ECO keeps. Release 2.0 removes them (the specification, Power recovery, P4).
+     - Release 2.0's stall hold check and bench runs
    * - R31
      - medium
      - Sign-off's power and static IR drop average the whole workload run, which ends with the 10.5 us drained window, so release 1.0's 104.71 mW reads 48% below the busy window's 154.65 mW.
@@ -185,5 +185,37 @@ The last column names the run that covers each row. Layout rows name the run tha
      - The side labels of runs/layout.png ran off the frame on the east edge ("lt link: 105"), and the rulers' numbers had no unit.
      - ``make layout-picture`` draws each side's span as a bar with its name and length in um inside the frame, from release 1.0's picture script with the rulers' text taken off.
      - runs/layout.png, drawn again from release 1.0's hand-off
+   * - R35
+     - high
+     - The plan opened the lane's bank write gate with ``run & a_en``. Read as the bank's port A enable, which the write-enable register drives one cycle after the normalizer's request, the gate opens one cycle after the write address and data must load, so the macro writes the previous write's word again and every lane bank keeps stale data.
+     - The plan names the lane's write request, the same condition that loads the write address and data, and keeps the write-enable register that drives ``a_en`` on the lane's gate.
+     - Bench runs workload, stalls (seeds 1 to 3) and every case run, on the RTL that opens the gate with the request (so_b2)
+   * - R36
+     - medium
+     - Every new core gate enable carries ``run`` and so ends the ``run`` tree from ``ready_q``, and the lane write gates also end the normalizer's write request across the die. The plan timed neither, and a gate one level above the leaves loses that much of the cycle.
+     - ``make stall-timing`` times every gate enable of the layout from ``ready_q``, and sign-off times them all as clock-gating checks.
+     - Slack of sign-off and the stall timing check of the release run
+   * - R37
+     - medium
+     - On register pins and data alone the plan's changes leave 0.4 mW of the 139.0 mW target, and the tree's share of the saving was not worked out, while two layouts of one RTL have differed by 2 mW.
+     - The savings are measured on the first routed layout of release 2.0 before the RTL is frozen: 133.53 mW by sign-off's power check on that layout.
+     - so_p1 (run fl2_1's layout), then the power goal of the release run
+   * - R38
+     - low
+     - The new BIST gates carry no ``run``, and their exit count can overlap the first traffic after BIST, so in a stall then they still clock the hubs, joins and wrapper BIST registers. The exemption named only ``vpc_bist``'s gate.
+     - The BIST gates are exempt from the stall rule with their reason (no core state, enable low in functional operation once the count ends) in the specification's stall table and in the stall hold check, and ``bist_gates_closed`` and ``lane_bist_gate_closed`` check that they open only with the mode register, its count or the BIST reset.
+     - ``make check-stall-hold`` and the bench runs (so_b2)
+   * - R39
+     - low
+     - The hubs' registers had no reset and relied on clock edges in reset. A reset in test mode can come with no clock edge, after which the BIST gates stay closed, so the hubs keep scan data and the wrappers take one cycle of stale select and write at the next BIST entry.
+     - The hubs' select, read and write bits take the BIST branch's reset. (``vpc_bist``'s read tracking already had one, which the plan did not say.)
+     - Bench runs bist and reset (so_b2). A reset in test mode with no clock edge is not simulated
+   * - R40
+     - low
+     - The plan said that only the ``bist_en`` register and its count stay on the free clock (the link side does too), that the BIST protocol asks each read to complete before the next access (it does not), that a read before the exit reaches the joins by edge 6 (edge 4), that no register's contents change (``prod_col_q`` now holds the last captured word), and left the number of buffer gates and the release of the document unclear.
+     - Each sentence corrected in the specification.
+     - Not a test; the specification
 
 The review of release 1.1's change also worked these cases through it and found them right: an error with HOLD = 1, an error at the first group start after a reset, an error on an abandoned group, an error followed by a repair under HOLD, two erroneous starts on adjacent edges, a configuration word in the cycle before the ``in_first`` beat and in the cycle after it, a word that carries ``in_first``, an error on CTRL itself with HOLD read as 0 and as 1, stalls around the group start, the first beat's combinational set path, and the ``cfg_err`` count. Where no group start meets a wrong register, release 1.1's ``vpc_cfg`` was proved equal to release 1.0's in all outputs and state, by induction on that unit alone. The first beat's set path keeps its start points, since the HOLD branch already selected the working set, and the select now comes from the parity checks through one gate level fewer.
+
+The review of release 2.0's power plan also worked these cases through it and found them right: a stall in the cycle in which a row buffer word, a capture or a result would load, the last result shift and an a(i,j) capture meeting a stall, the lane write gate (with R35's reading) in a stall, a gate under a closed unit gate, BIST entry, BIST exit with a read in flight, BIST entered again while the exit count runs, a reset in mid-traffic with ``test_mode`` low (every register behind a new gate without a reset is loaded again before it is read), scan shift with every gate open, the BIST gate enable's path from the south band, the removal of the group-set registers, the breakdown's arithmetic against the idle table, and an idle ratio near 7% for release 2.0.

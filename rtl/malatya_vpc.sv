@@ -56,6 +56,7 @@ module malatya_vpc #(
   logic [RST_BRANCHES-1:0] rst_branch_n;
   logic run;
   logic bist_active;   // bist_en after its port register
+  logic bist_clock_en;   // opens the BIST gates of the hubs, joins and wrappers
 
   // RESET AND STALL
   vpc_reset_sync #(
@@ -232,30 +233,31 @@ module malatya_vpc #(
   logic [31:0]            bist_join_south;
 
   vpc_bist #(
-    .LANES (LANES)
+    .LANES         (LANES)
   ) u_bist (
-    .clk            (clk),
-    .rst_n          (rst_branch_n[RST_BIST]),
-    .test_mode      (test_mode),
-    .bist_en        (bist_en),
-    .bist_sel       (bist_sel),
-    .bist_addr      (bist_addr),
-    .bist_wdata     (bist_wdata),
-    .bist_we        (bist_we),
-    .bist_re        (bist_re),
-    .bist_rdata     (bist_rdata),
-    .bist_active    (bist_active),
-    .lane_sel       (bist_lane_sel),
-    .row_sel        (bist_row_sel),
-    .shadow_sel     (bist_shadow_sel),
-    .macro_we       (bist_macro_we),
-    .macro_re       (bist_macro_re),
-    .macro_addr     (bist_macro_addr),
-    .macro_wdata    (bist_macro_wdata),
-    .join_enable    (bist_join_enable),
-    .join_north     (bist_join_north),
-    .join_middle    (bist_join_middle),
-    .join_south     (bist_join_south)
+    .clk           (clk),
+    .rst_n         (rst_branch_n[RST_BIST]),
+    .test_mode     (test_mode),
+    .bist_en       (bist_en),
+    .bist_sel      (bist_sel),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_we       (bist_we),
+    .bist_re       (bist_re),
+    .bist_rdata    (bist_rdata),
+    .bist_active   (bist_active),
+    .bist_clock_en (bist_clock_en),
+    .lane_sel      (bist_lane_sel),
+    .row_sel       (bist_row_sel),
+    .shadow_sel    (bist_shadow_sel),
+    .macro_we      (bist_macro_we),
+    .macro_re      (bist_macro_re),
+    .macro_addr    (bist_macro_addr),
+    .macro_wdata   (bist_macro_wdata),
+    .join_enable   (bist_join_enable),
+    .join_north    (bist_join_north),
+    .join_middle   (bist_join_middle),
+    .join_south    (bist_join_south)
   );
 
   // BIST HUBS
@@ -263,19 +265,22 @@ module malatya_vpc #(
   // pair of macro rows: the upper lanes and the row bank in the north band, the lower lanes in the middle
   // band, and the shadow banks at the south edge.
   vpc_bist_hub #(
-    .SELECTS (LANES - LANES / 2 + 1)
+    .SELECTS   (LANES - LANES / 2 + 1)
   ) u_hub_north (
-    .clk     (clk),
-    .sel     ({bist_lane_sel[LANES-1:LANES/2], bist_row_sel}),
-    .we      (bist_macro_we),
-    .re      (bist_macro_re),
-    .addr    (bist_macro_addr),
-    .wdata   (bist_macro_wdata),
-    .sel_q   (north_sel),
-    .we_q    (north_we),
-    .re_q    (north_re),
-    .addr_q  (north_addr),
-    .wdata_q (north_wdata)
+    .clk       (clk),
+    .rst_n     (rst_branch_n[RST_BIST]),
+    .test_mode (test_mode),
+    .clock_en  (bist_clock_en),
+    .sel       ({bist_lane_sel[LANES-1:LANES/2], bist_row_sel}),
+    .we        (bist_macro_we),
+    .re        (bist_macro_re),
+    .addr      (bist_macro_addr),
+    .wdata     (bist_macro_wdata),
+    .sel_q     (north_sel),
+    .we_q      (north_we),
+    .re_q      (north_re),
+    .addr_q    (north_addr),
+    .wdata_q   (north_wdata)
   );
 
   // The lower lanes' banks have 256 words, so the middle hub drops the top address bit.
@@ -283,33 +288,39 @@ module malatya_vpc #(
     .SELECTS      (LANES / 2),
     .ADDRESS_BITS (8)
   ) u_hub_middle (
-    .clk     (clk),
-    .sel     (bist_lane_sel[LANES/2-1:0]),
-    .we      (bist_macro_we),
-    .re      (bist_macro_re),
-    .addr    (bist_macro_addr[7:0]),
-    .wdata   (bist_macro_wdata),
-    .sel_q   (middle_sel),
-    .we_q    (middle_we),
-    .re_q    (middle_re),
-    .addr_q  (middle_addr),
-    .wdata_q (middle_wdata)
+    .clk          (clk),
+    .rst_n        (rst_branch_n[RST_BIST]),
+    .test_mode    (test_mode),
+    .clock_en     (bist_clock_en),
+    .sel          (bist_lane_sel[LANES/2-1:0]),
+    .we           (bist_macro_we),
+    .re           (bist_macro_re),
+    .addr         (bist_macro_addr[7:0]),
+    .wdata        (bist_macro_wdata),
+    .sel_q        (middle_sel),
+    .we_q         (middle_we),
+    .re_q         (middle_re),
+    .addr_q       (middle_addr),
+    .wdata_q      (middle_wdata)
   );
 
   vpc_bist_hub #(
-    .SELECTS (2)
+    .SELECTS   (2)
   ) u_hub_south (
-    .clk     (clk),
-    .sel     (bist_shadow_sel),
-    .we      (bist_macro_we),
-    .re      (bist_macro_re),
-    .addr    (bist_macro_addr),
-    .wdata   (bist_macro_wdata),
-    .sel_q   (south_sel),
-    .we_q    (south_we),
-    .re_q    (south_re),
-    .addr_q  (south_addr),
-    .wdata_q (south_wdata)
+    .clk       (clk),
+    .rst_n     (rst_branch_n[RST_BIST]),
+    .test_mode (test_mode),
+    .clock_en  (bist_clock_en),
+    .sel       (bist_shadow_sel),
+    .we        (bist_macro_we),
+    .re        (bist_macro_re),
+    .addr      (bist_macro_addr),
+    .wdata     (bist_macro_wdata),
+    .sel_q     (south_sel),
+    .we_q      (south_we),
+    .re_q      (south_re),
+    .addr_q    (south_addr),
+    .wdata_q   (south_wdata)
   );
 
   // ROW BANK
@@ -321,21 +332,22 @@ module malatya_vpc #(
   logic [31:0] row_rd_data;
 
   vpc_sram_bank u_row_bank (
-    .clk        (clk),
-    .rst_n      (rst_branch_n[RST_ARRAY]),
-    .test_mode  (test_mode),
-    .a_en       (row_wr_en),
-    .a_addr     (row_wr_addr),
-    .a_wdata    (row_wr_data),
-    .b_en       (row_rd_en),
-    .b_addr     (row_rd_addr),
-    .b_rdata    (row_rd_data),
-    .bist_sel   (north_sel[0]),
-    .bist_we    (north_we),
-    .bist_re    (north_re),
-    .bist_addr  (north_addr),
-    .bist_wdata (north_wdata),
-    .bist_rdata (bist_row_rdata)
+    .clk           (clk),
+    .rst_n         (rst_branch_n[RST_ARRAY]),
+    .test_mode     (test_mode),
+    .bist_clock_en (bist_clock_en),
+    .a_en          (row_wr_en),
+    .a_addr        (row_wr_addr),
+    .a_wdata       (row_wr_data),
+    .b_en          (row_rd_en),
+    .b_addr        (row_rd_addr),
+    .b_rdata       (row_rd_data),
+    .bist_sel      (north_sel[0]),
+    .bist_we       (north_we),
+    .bist_re       (north_re),
+    .bist_addr     (north_addr),
+    .bist_wdata    (north_wdata),
+    .bist_rdata    (bist_row_rdata)
   );
 
   // PRODUCT ARRAY
@@ -415,35 +427,36 @@ module malatya_vpc #(
   // LANES
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     vpc_lane #(
-      .LANE  (l),
-      .LANES (LANES)
+      .LANE          (l),
+      .LANES         (LANES)
     ) u_lane (
-      .clk        (clk),
-      .rst_n      (rst_branch_n[RST_LANE + l]),
-      .run        (run),
-      .test_mode  (test_mode),
-      .a_en       (wr_en & (wr_col % 4'(LANES) == 4'(l))),
-      .a_addr     (lane_wr_addr),
-      .a_wdata    (wr_data),
-      .bist_sel   ((l >= LANES / 2) ? north_sel[l - LANES / 2 + 1] : middle_sel[l % (LANES / 2)]),
-      .bist_we    ((l >= LANES / 2) ? north_we : middle_we),
-      .bist_re    ((l >= LANES / 2) ? north_re : middle_re),
-      .bist_addr  ((l >= LANES / 2) ? north_addr[7:0] : middle_addr),
-      .bist_wdata ((l >= LANES / 2) ? north_wdata : middle_wdata),
-      .bist_rdata (bist_lane_rdata[l]),
-      .rd_valid   (lane_rd_valid),
-      .rd_addr    (lane_rd_addr),
-      .bc_valid   (bc_valid),
-      .bc_first   (bc_first),
-      .bc_last    (bc_last),
-      .bc_capture (bc_capture),
-      .bc_data    (bc_data),
-      .next_re    (chain_re[l+1]),
-      .next_im    (chain_im[l+1]),
-      .next_aij   (chain_aij[l+1]),
-      .res_re     (chain_re[l]),
-      .res_im     (chain_im[l]),
-      .res_aij    (chain_aij[l])
+      .clk           (clk),
+      .rst_n         (rst_branch_n[RST_LANE + l]),
+      .run           (run),
+      .test_mode     (test_mode),
+      .bist_clock_en (bist_clock_en),
+      .a_en          (wr_en & (wr_col % 4'(LANES) == 4'(l))),
+      .a_addr        (lane_wr_addr),
+      .a_wdata       (wr_data),
+      .bist_sel      ((l >= LANES / 2) ? north_sel[l - LANES / 2 + 1] : middle_sel[l % (LANES / 2)]),
+      .bist_we       ((l >= LANES / 2) ? north_we : middle_we),
+      .bist_re       ((l >= LANES / 2) ? north_re : middle_re),
+      .bist_addr     ((l >= LANES / 2) ? north_addr[7:0] : middle_addr),
+      .bist_wdata    ((l >= LANES / 2) ? north_wdata : middle_wdata),
+      .bist_rdata    (bist_lane_rdata[l]),
+      .rd_valid      (lane_rd_valid),
+      .rd_addr       (lane_rd_addr),
+      .bc_valid      (bc_valid),
+      .bc_first      (bc_first),
+      .bc_last       (bc_last),
+      .bc_capture    (bc_capture),
+      .bc_data       (bc_data),
+      .next_re       (chain_re[l+1]),
+      .next_im       (chain_im[l+1]),
+      .next_aij      (chain_aij[l+1]),
+      .res_re        (chain_re[l]),
+      .res_im        (chain_im[l]),
+      .res_aij       (chain_aij[l])
     );
   end
 
@@ -489,6 +502,7 @@ module malatya_vpc #(
     .run              (run),
     .test_mode        (test_mode),
     .bist_en          (bist_active),
+    .bist_clock_en    (bist_clock_en),
     .sh_wr_en         (sh_wr_en),
     .sh_wr_bank       (sh_wr_bank),
     .sh_wr_addr       (sh_wr_addr),
@@ -516,30 +530,36 @@ module malatya_vpc #(
   // The upper lanes and the row bank face the north band, the lower lanes the middle band, and the
   // shadow banks the south edge.
   vpc_bist_join #(
-    .WORDS (LANES - LANES / 2 + 1)
+    .WORDS     (LANES - LANES / 2 + 1)
   ) u_join_north (
-    .clk    (clk),
-    .enable (bist_join_enable),
-    .words  ({bist_lane_rdata[LANES-1:LANES/2], bist_row_rdata}),
-    .joined (bist_join_north)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .clock_en  (bist_clock_en),
+    .enable    (bist_join_enable),
+    .words     ({bist_lane_rdata[LANES-1:LANES/2], bist_row_rdata}),
+    .joined    (bist_join_north)
   );
 
   vpc_bist_join #(
-    .WORDS (LANES / 2)
+    .WORDS     (LANES / 2)
   ) u_join_middle (
-    .clk    (clk),
-    .enable (bist_join_enable),
-    .words  (bist_lane_rdata[LANES/2-1:0]),
-    .joined (bist_join_middle)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .clock_en  (bist_clock_en),
+    .enable    (bist_join_enable),
+    .words     (bist_lane_rdata[LANES/2-1:0]),
+    .joined    (bist_join_middle)
   );
 
   vpc_bist_join #(
-    .WORDS (2)
+    .WORDS     (2)
   ) u_join_south (
-    .clk    (clk),
-    .enable (bist_join_enable),
-    .words  ({bist_shadow_rdata_1, bist_shadow_rdata_0}),
-    .joined (bist_join_south)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .clock_en  (bist_clock_en),
+    .enable    (bist_join_enable),
+    .words     ({bist_shadow_rdata_1, bist_shadow_rdata_0}),
+    .joined    (bist_join_south)
   );
 
   // SCAN
@@ -559,7 +579,30 @@ module malatya_vpc #(
   shadow_banks_hold: assert property (@(posedge clk) run || !(u_out_link.u_shadow_0.a_en | u_out_link.u_shadow_0.b_en | u_out_link.u_shadow_1.a_en | u_out_link.u_shadow_1.b_en));
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_check
-    lane_hold: assert property (@(posedge clk) run || !(g_lane[l].u_lane.u_gate.enable | g_lane[l].u_lane.u_bank.a_en | g_lane[l].u_lane.u_bank.b_en));
+    lane_hold: assert property (@(posedge clk) run || !(g_lane[l].u_lane.u_gate.enable | g_lane[l].u_lane.u_bank.a_en |
+      g_lane[l].u_lane.u_bank.b_en | g_lane[l].u_lane.u_write_gate.enable | g_lane[l].u_lane.u_capture_gate.enable |
+      g_lane[l].u_lane.u_result_gate.enable));
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer_check
+    norm_buffer_hold: assert property (@(posedge clk) run ||
+      !(u_norm.g_buffer[b].u_row_gate.enable | u_norm.g_buffer[b].u_coef_gate.enable));
+
+    for (genvar c = 0; c < 16; c++) begin : g_word_check
+      norm_word_hold: assert property (@(posedge clk) run || !u_norm.g_buffer[b].g_word[c].u_gate.enable);
+    end
+  end
+
+  // The BIST gates open only with the mode register, for its exit count and in the BIST branch's reset.
+  bist_gates_closed: assert property (@(posedge clk) disable iff (!rst_n)
+    !rst_branch_n[RST_BIST] || u_bist.port_en_q || (u_bist.exit_count_q != 3'd0) || !(u_hub_north.u_gate.enable | u_hub_middle.u_gate.enable |
+    u_hub_south.u_gate.enable | u_join_north.u_gate.enable | u_join_middle.u_gate.enable | u_join_south.u_gate.enable |
+    u_row_bank.u_bist_gate.enable | u_out_link.u_shadow_0.u_bist_gate.enable | u_out_link.u_shadow_1.u_bist_gate.enable));
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_bist_check
+    lane_bist_gate_closed: assert property (@(posedge clk) disable iff (!rst_n)
+      !rst_branch_n[RST_BIST] || u_bist.port_en_q || (u_bist.exit_count_q != 3'd0) ||
+      !g_lane[l].u_lane.u_bank.u_bist_gate.enable);
   end
 
   bist_one_access: assert property (@(posedge clk) !(bist_we && bist_re));
@@ -575,7 +618,7 @@ module malatya_vpc #(
 
   cfg_holds: assert property (@(posedge clk) disable iff (!rst_branch_n[RST_CFG]) !u_stall.ready_q |=> $stable({
     u_cfg.line_en_q, u_cfg.line_en_parity_q, u_cfg.floor_q, u_cfg.floor_parity_q, u_cfg.hold_q, u_cfg.hold_parity_q,
-    u_cfg.work_mask_q, u_cfg.work_floor_q, u_cfg.group_mask_q, u_cfg.group_floor_q}));
+    u_cfg.work_mask_q, u_cfg.work_floor_q}));
 
   recip_holds: assert property (@(posedge clk) disable iff (!rst_branch_n[RST_RECIP]) !u_stall.ready_q |=> $stable({
     u_recip.valid_q, u_recip.tag_q,
@@ -587,20 +630,19 @@ module malatya_vpc #(
     u_recip.t6_q, u_recip.y6_q, u_recip.p6_q, u_recip.q7_q, u_recip.p7_q, u_recip.cr8_q, u_recip.ci8_q,
     u_recip.p8_q}));
 
-  norm_entries_hold: assert property (@(posedge clk) disable iff (!rst_branch_n[RST_NORM]) !u_stall.ready_q |=> $stable({
-    u_norm.entry_q[0][0], u_norm.entry_q[0][1], u_norm.entry_q[0][2], u_norm.entry_q[0][3],
-    u_norm.entry_q[0][4], u_norm.entry_q[0][5], u_norm.entry_q[0][6], u_norm.entry_q[0][7],
-    u_norm.entry_q[0][8], u_norm.entry_q[0][9], u_norm.entry_q[0][10], u_norm.entry_q[0][11],
-    u_norm.entry_q[0][12], u_norm.entry_q[0][13], u_norm.entry_q[0][14], u_norm.entry_q[0][15],
-    u_norm.entry_q[1][0], u_norm.entry_q[1][1], u_norm.entry_q[1][2], u_norm.entry_q[1][3],
-    u_norm.entry_q[1][4], u_norm.entry_q[1][5], u_norm.entry_q[1][6], u_norm.entry_q[1][7],
-    u_norm.entry_q[1][8], u_norm.entry_q[1][9], u_norm.entry_q[1][10], u_norm.entry_q[1][11],
-    u_norm.entry_q[1][12], u_norm.entry_q[1][13], u_norm.entry_q[1][14], u_norm.entry_q[1][15]}));
+  for (genvar b = 0; b < 2; b++) begin : g_buffer_holds
+    norm_buffer_holds: assert property (@(posedge clk) disable iff (!rst_branch_n[RST_NORM]) !u_stall.ready_q |=> $stable({
+      u_norm.g_buffer[b].row_q, u_norm.g_buffer[b].odd_q, u_norm.g_buffer[b].group_q, u_norm.g_buffer[b].mask_q,
+      u_norm.g_buffer[b].cr_q, u_norm.g_buffer[b].ci_q, u_norm.g_buffer[b].p_q}));
+
+    for (genvar c = 0; c < 16; c++) begin : g_word_holds
+      norm_word_holds: assert property (@(posedge clk) disable iff (!rst_branch_n[RST_NORM]) !u_stall.ready_q |=>
+        $stable(u_norm.g_buffer[b].g_word[c].entry_q));
+    end
+  end
 
   norm_holds: assert property (@(posedge clk) disable iff (!rst_branch_n[RST_NORM]) !u_stall.ready_q |=> $stable({
-    u_norm.row_q[0], u_norm.row_q[1], u_norm.odd_q[0], u_norm.odd_q[1], u_norm.group_q[0], u_norm.group_q[1],
-    u_norm.mask_q[0], u_norm.mask_q[1], u_norm.cr_q[0], u_norm.cr_q[1], u_norm.ci_q[0], u_norm.ci_q[1],
-    u_norm.p_q[0], u_norm.p_q[1], u_norm.full_q, u_norm.coef_valid_q, u_norm.fill_sel_q, u_norm.scan_sel_q,
+    u_norm.full_q, u_norm.coef_valid_q, u_norm.fill_sel_q, u_norm.scan_sel_q,
     u_norm.scan_col_q, u_norm.slot_q, u_norm.s1_valid_q, u_norm.s1_hr_q, u_norm.s1_hi_q, u_norm.s1_cr_q,
     u_norm.s1_ci_q, u_norm.s1_tag_q, u_norm.s2_valid_q, u_norm.s2_rr_q, u_norm.s2_ii_q, u_norm.s2_ri_q,
     u_norm.s2_ir_q, u_norm.s2_tag_q, u_norm.s3_valid_q, u_norm.s3_re_q, u_norm.s3_im_q, u_norm.s3_tag_q,
@@ -671,7 +713,18 @@ module malatya_vpc #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane_closed
     lane_closed: assert property (@(posedge clk) u_stall.ready_q ||
       !(g_lane[l].u_lane.u_gate.enable | g_lane[l].u_lane.u_bank.a_en | g_lane[l].u_lane.u_bank.b_en |
-        (g_lane[l].u_lane.u_bank.u_gate.enable & !g_lane[l].u_lane.u_bank.bist_sel_q)));
+        (g_lane[l].u_lane.u_bank.u_gate.enable & !g_lane[l].u_lane.u_bank.bist_sel_q) |
+        g_lane[l].u_lane.u_write_gate.enable | g_lane[l].u_lane.u_capture_gate.enable |
+        g_lane[l].u_lane.u_result_gate.enable));
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer_closed
+    norm_buffer_closed: assert property (@(posedge clk) u_stall.ready_q ||
+      !(u_norm.g_buffer[b].u_row_gate.enable | u_norm.g_buffer[b].u_coef_gate.enable));
+
+    for (genvar c = 0; c < 16; c++) begin : g_word_closed
+      norm_word_closed: assert property (@(posedge clk) u_stall.ready_q || !u_norm.g_buffer[b].g_word[c].u_gate.enable);
+    end
   end
 
 endmodule

@@ -15,6 +15,7 @@ module vpc_bist #(
   input  logic                   bist_re,
   output logic [31:0]            bist_rdata,
   output logic                   bist_active,     // registered bist_en
+  output logic                   bist_clock_en,   // opens the gates of the hubs, joins and wrappers
 
   // MACRO SIDE
   output logic [LANES-1:0]       lane_sel,
@@ -44,6 +45,7 @@ module vpc_bist #(
   logic        read_q;          // macro read at this edge
   logic        word_valid_q;    // read data in the wrapper registers
   logic        join_valid_q;    // read data in the join registers
+  logic [2:0]  exit_count_q;    // edges left after bist_en falls
 
   // MODE REGISTER
   // bist_en is registered on the free clock before it opens the gate, because
@@ -58,6 +60,22 @@ module vpc_bist #(
   end
 
   assign bist_active = port_en_q;
+
+  // BIST CLOCK ENABLE
+  // The gates of the hubs, joins and wrapper BIST registers stay open for seven edges after the mode register
+  // falls, so that the cleared selects reach the wrappers and a read in flight reaches the joins. They also
+  // open in reset, since the hub and read tracking registers have no reset of their own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exit_count_q <= 3'd0;
+    end else if (port_en_q) begin
+      exit_count_q <= 3'd7;
+    end else if (exit_count_q != 3'd0) begin
+      exit_count_q <= exit_count_q - 3'd1;
+    end
+  end
+
+  assign bist_clock_en = port_en_q | (exit_count_q != 3'd0) | !rst_n;
 
   // CLOCK GATE
   vpc_clock_gate u_gate (

@@ -3,6 +3,8 @@ module vpc_bist_join #(
   parameter int WORDS = 1
 ) (
   input  logic                   clk,
+  input  logic                   test_mode,
+  input  logic                   clock_en,
   input  logic                   enable,
   input  logic [WORDS-1:0][31:0] words,
   output logic [31:0]            joined
@@ -17,7 +19,16 @@ module vpc_bist_join #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic        gclk;
+
+  vpc_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (clock_en),
+    .test_mode (test_mode),
+    .gclk      (gclk)
+  );
+
+  always_ff @(posedge gclk) begin
     if (enable) begin
       joined <= word_or;
     end

@@ -90,8 +90,6 @@ module vpc_cfg (
   // GROUP SET
   logic [15:0] work_mask_q;
   logic [15:0] work_floor_q;
-  logic [15:0] group_mask_q;
-  logic [15:0] group_floor_q;
   logic [15:0] start_mask;
   logic [15:0] start_floor;
 
@@ -114,21 +112,16 @@ module vpc_cfg (
     if (!rst_n) begin
       work_mask_q <= MASK_RESET;
       work_floor_q <= FLOOR_RESET;
-      group_mask_q <= MASK_RESET;
-      group_floor_q <= FLOOR_RESET;
     end else if (start) begin
-      group_mask_q <= start_mask;
-      group_floor_q <= start_floor;
-      if (take_registers) begin
-        work_mask_q <= line_en_q;
-        work_floor_q <= floor_q;
-      end
+      work_mask_q <= start_mask;
+      work_floor_q <= start_floor;
     end
   end
 
-  // The first beat of a group already uses the set taken at its own start.
-  assign set_mask = first_beat ? start_mask : group_mask_q;
-  assign set_floor = first_beat ? start_floor : group_floor_q;
+  // The working set is the group's set from the edge after its start, and the first beat already uses the
+  // set taken at that start.
+  assign set_mask = first_beat ? start_mask : work_mask_q;
+  assign set_floor = first_beat ? start_floor : work_floor_q;
 
   // ERROR PULSE
   always_ff @(posedge clk or negedge rst_n) begin

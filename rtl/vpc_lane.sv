@@ -7,6 +7,7 @@ module vpc_lane #(
   input  logic        rst_n,
   input  logic        run,
   input  logic        test_mode,
+  input  logic        bist_clock_en,
 
   // bank write
   input  logic        a_en,
@@ -42,6 +43,9 @@ module vpc_lane #(
 );
 
   logic gclk;
+  logic write_clk;
+  logic capture_clk;
+  logic result_clk;
 
   // LEGAL SIZES
   if ((LANES != 4 && LANES != 8) || LANE < 0 || LANE >= LANES) begin : g_lane_check
@@ -107,22 +111,56 @@ module vpc_lane #(
     .gclk      (gclk)
   );
 
+  // GROUP CLOCK GATES
+  // Registers that load in few cycles sit behind gates of their own, under the lane's gate, each opened by
+  // exactly the condition that loads them.
+  logic load;
+  logic capture;
+
+  assign load = term_valid_q & term_last_q;
+  assign capture = (op_valid_q & op_capture_q) | (prod_valid_q & prod_capture_q);
+
+  vpc_clock_gate u_write_gate (
+    .clk       (gclk),
+    .enable    (run & a_en),
+    .test_mode (test_mode),
+    .gclk      (write_clk)
+  );
+
+  vpc_clock_gate u_capture_gate (
+    .clk       (gclk),
+    .enable    (run & capture),
+    .test_mode (test_mode),
+    .gclk      (capture_clk)
+  );
+
+  vpc_clock_gate u_result_gate (
+    .clk       (gclk),
+    .enable    (run & (load | shift_q)),
+    .test_mode (test_mode),
+    .gclk      (result_clk)
+  );
+
   // BANK WRITE
   // The write port is registered next to the macro, so that the wire from the normalizer has a whole cycle.
   // A write held over a stall goes to the macro in the next run cycle.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       wr_en_q <= 1'b0;
-      wr_addr_q <= 8'd0;
     end else if (run) begin
       wr_en_q <= a_en;
-      if (a_en) begin
-        wr_addr_q <= a_addr;
-      end
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_addr_q <= 8'd0;
+    end else if (run & a_en) begin
+      wr_addr_q <= a_addr;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
     if (run & a_en) begin
       wr_data_q <= a_wdata;
     end
@@ -146,21 +184,22 @@ module vpc_lane #(
   end
 
   vpc_sram_lane u_bank (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .a_en       (run & wr_en_q),
-    .a_addr     (wr_addr_q),
-    .a_wdata    (wr_data_q),
-    .b_en       (run & rd_valid_q),
-    .b_addr     (rd_addr_q),
-    .b_rdata    (bank_rdata),
-    .bist_sel   (bist_sel),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_rdata (bist_rdata)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .bist_clock_en (bist_clock_en),
+    .a_en          (run & wr_en_q),
+    .a_addr        (wr_addr_q),
+    .a_wdata       (wr_data_q),
+    .b_en          (run & rd_valid_q),
+    .b_addr        (rd_addr_q),
+    .b_rdata       (bank_rdata),
+    .bist_sel      (bist_sel),
+    .bist_we       (bist_we),
+    .bist_re       (bist_re),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_rdata    (bist_rdata)
   );
 
   // OPERAND REGISTERS
@@ -222,6 +261,12 @@ module vpc_lane #(
       prod_ii_q <= 32'(row_im) * 32'(col_im);
       prod_ri_q <= 32'(row_re) * 32'(col_im);
       prod_ir_q <= 32'(row_im) * 32'(col_re);
+    end
+  end
+
+  // Only a capture reads the column word one stage on, so it is loaded only then.
+  always_ff @(posedge capture_clk) begin
+    if (run & op_valid_q & op_capture_q) begin
       prod_col_q <= col_q;
     end
   end
@@ -248,7 +293,7 @@ module vpc_lane #(
 
   // The capture of a(i,j) at k = i sits one stage behind the operands, so that the capture for the
   // next element never overtakes the result load of this one.
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge capture_clk) begin
     if (run & prod_valid_q & prod_capture_q) begin
       aij_q <= prod_col_q;
     end
@@ -274,10 +319,6 @@ module vpc_lane #(
   // sees lane 0, 1, 2 and on in turn. Every lane counts its own shifts, because all lanes see the same broadcast.
   // The chain carries the sums from bit 13 up. The combiner adds 2^13 and shifts right by 14, so bits 12:0
   // can never carry into its result.
-  logic load;
-
-  assign load = term_valid_q & term_last_q;
-
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       shift_q <= 1'b0;
@@ -293,7 +334,7 @@ module vpc_lane #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge result_clk) begin
     if (run & load) begin
       res_re_q <= sum_re[36:13];
       res_im_q <= sum_im[36:13];

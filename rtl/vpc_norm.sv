@@ -35,14 +35,14 @@ module vpc_norm (
 );
 
   // ROW BUFFER STATE
-  logic [31:0] entry_q [2][16];
-  logic [3:0]  row_q [2];
-  logic        odd_q [2];
-  logic [10:0] group_q [2];
-  logic [15:0] mask_q [2];
-  logic [17:0] cr_q [2];
-  logic [17:0] ci_q [2];
-  logic [4:0]  p_q [2];
+  logic [31:0] entry [2][16];
+  logic [3:0]  row [2];
+  logic        odd [2];
+  logic [10:0] group [2];
+  logic [15:0] mask [2];
+  logic [17:0] cr [2];
+  logic [17:0] ci [2];
+  logic [4:0]  p [2];
   logic [1:0]  full_q;
   logic [1:0]  coef_valid_q;
   logic        fill_sel_q;
@@ -107,21 +107,86 @@ module vpc_norm (
   assign recip_kill = row_start;
   assign recip_kill_tag = fill_sel_q;
 
-  always_ff @(posedge gclk) begin
-    if (fill) begin
-      entry_q[fill_sel_q][beat_col] <= beat_data;
+  // ROW BUFFERS
+  // Each word of a row buffer loads once a row, so each has a gate of its own under the unit's gate, opened
+  // by the fill of exactly that word. The row's descriptor and its reciprocal share one gate each.
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic        row_load;
+    logic        coef_load;
+    logic        row_clk;
+    logic        coef_clk;
+    logic [3:0]  row_q;
+    logic        odd_q;
+    logic [10:0] group_q;
+    logic [15:0] mask_q;
+    logic [17:0] cr_q;
+    logic [17:0] ci_q;
+    logic [4:0]  p_q;
+
+    for (genvar c = 0; c < 16; c++) begin : g_word
+      logic        word_load;
+      logic        word_clk;
+      logic [31:0] entry_q;
+
+      assign word_load = fill & (fill_sel_q == 1'(b)) & (beat_col == 4'(c));
+
+      vpc_clock_gate u_gate (
+        .clk       (gclk),
+        .enable    (word_load),
+        .test_mode (test_mode),
+        .gclk      (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        if (word_load) begin
+          entry_q <= beat_data;
+        end
+      end
+
+      assign entry[b][c] = entry_q;
     end
-    if (row_start) begin
-      row_q[fill_sel_q] <= beat_row;
-      odd_q[fill_sel_q] <= beat_odd;
-      group_q[fill_sel_q] <= beat_group;
-      mask_q[fill_sel_q] <= set_mask;
+
+    assign row_load = row_start & (fill_sel_q == 1'(b));
+    assign coef_load = run & recip_done & (recip_done_tag == 1'(b));
+
+    vpc_clock_gate u_row_gate (
+      .clk       (gclk),
+      .enable    (row_load),
+      .test_mode (test_mode),
+      .gclk      (row_clk)
+    );
+
+    vpc_clock_gate u_coef_gate (
+      .clk       (gclk),
+      .enable    (coef_load),
+      .test_mode (test_mode),
+      .gclk      (coef_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (row_load) begin
+        row_q <= beat_row;
+        odd_q <= beat_odd;
+        group_q <= beat_group;
+        mask_q <= set_mask;
+      end
     end
-    if (run & recip_done) begin
-      cr_q[recip_done_tag] <= recip_cr;
-      ci_q[recip_done_tag] <= recip_ci;
-      p_q[recip_done_tag] <= recip_p;
+
+    always_ff @(posedge coef_clk) begin
+      if (coef_load) begin
+        cr_q <= recip_cr;
+        ci_q <= recip_ci;
+        p_q <= recip_p;
+      end
     end
+
+    assign row[b] = row_q;
+    assign odd[b] = odd_q;
+    assign group[b] = group_q;
+    assign mask[b] = mask_q;
+    assign cr[b] = cr_q;
+    assign ci[b] = ci_q;
+    assign p[b] = p_q;
   end
 
   // SCAN
@@ -134,9 +199,9 @@ module vpc_norm (
 
   assign scan = run & full_q[scan_sel_q] & coef_valid_q[scan_sel_q] & !slot_busy[slot_q];
   assign scan_end = scan & (scan_col_q == 4'd15);
-  assign scan_row = row_q[scan_sel_q];
+  assign scan_row = row[scan_sel_q];
   assign tone_end = scan_end & (scan_row == 4'd15);
-  assign scan_mask = mask_q[scan_sel_q];
+  assign scan_mask = mask[scan_sel_q];
   assign scan_zero = (scan_col_q == scan_row) | !scan_mask[scan_row] | !scan_mask[scan_col_q];
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -182,11 +247,11 @@ module vpc_norm (
 
   always_ff @(posedge gclk) begin
     if (scan) begin
-      s1_hr_q <= entry_q[scan_sel_q][scan_col_q][31:16];
-      s1_hi_q <= entry_q[scan_sel_q][scan_col_q][15:0];
-      s1_cr_q <= cr_q[scan_sel_q];
-      s1_ci_q <= ci_q[scan_sel_q];
-      s1_tag_q <= {scan_row, scan_col_q, slot_q, p_q[scan_sel_q] - 5'd12, scan_zero, tone_end};
+      s1_hr_q <= entry[scan_sel_q][scan_col_q][31:16];
+      s1_hi_q <= entry[scan_sel_q][scan_col_q][15:0];
+      s1_cr_q <= cr[scan_sel_q];
+      s1_ci_q <= ci[scan_sel_q];
+      s1_tag_q <= {scan_row, scan_col_q, slot_q, p[scan_sel_q] - 5'd12, scan_zero, tone_end};
     end
   end
 
@@ -309,8 +374,8 @@ module vpc_norm (
       tone_done_q <= wr_valid_q & wr_last_q;
       if (tone_end) begin
         tone_slot <= slot_q;
-        tone_odd <= odd_q[scan_sel_q];
-        tone_group <= group_q[scan_sel_q];
+        tone_odd <= odd[scan_sel_q];
+        tone_group <= group[scan_sel_q];
       end
     end
   end

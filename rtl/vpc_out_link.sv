@@ -5,6 +5,7 @@ module vpc_out_link (
   input  logic        run,
   input  logic        test_mode,
   input  logic        bist_en,
+  input  logic        bist_clock_en,
 
   // SHADOW WRITE AND RELEASE
   input  logic        sh_wr_en,
@@ -127,39 +128,41 @@ module vpc_out_link (
   assign bank_read_1 = run & stream_active & stream_bank;
 
   vpc_sram_bank u_shadow_0 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .a_en       (bank_write_0),
-    .a_addr     (write_addr_q),
-    .a_wdata    (write_data_q),
-    .b_en       (bank_read_0),
-    .b_addr     (stream_addr),
-    .b_rdata    (bank_rdata_0),
-    .bist_sel   (bist_sel[0]),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_rdata (bist_rdata_0)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .bist_clock_en (bist_clock_en),
+    .a_en          (bank_write_0),
+    .a_addr        (write_addr_q),
+    .a_wdata       (write_data_q),
+    .b_en          (bank_read_0),
+    .b_addr        (stream_addr),
+    .b_rdata       (bank_rdata_0),
+    .bist_sel      (bist_sel[0]),
+    .bist_we       (bist_we),
+    .bist_re       (bist_re),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_rdata    (bist_rdata_0)
   );
 
   vpc_sram_bank u_shadow_1 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .a_en       (bank_write_1),
-    .a_addr     (write_addr_q),
-    .a_wdata    (write_data_q),
-    .b_en       (bank_read_1),
-    .b_addr     (stream_addr),
-    .b_rdata    (bank_rdata_1),
-    .bist_sel   (bist_sel[1]),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_rdata (bist_rdata_1)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .bist_clock_en (bist_clock_en),
+    .a_en          (bank_write_1),
+    .a_addr        (write_addr_q),
+    .a_wdata       (write_data_q),
+    .b_en          (bank_read_1),
+    .b_addr        (stream_addr),
+    .b_rdata       (bank_rdata_1),
+    .bist_sel      (bist_sel[1]),
+    .bist_we       (bist_we),
+    .bist_re       (bist_re),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_rdata    (bist_rdata_1)
   );
 
   // RELEASE ORDER

@@ -3,6 +3,7 @@ module vpc_sram_lane (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        bist_clock_en,
   input  logic        a_en,
   input  logic [7:0]  a_addr,
   input  logic [31:0] a_wdata,
@@ -18,6 +19,7 @@ module vpc_sram_lane (
 );
 
   logic        gclk;
+  logic        bist_clk;
   logic [31:0] a_dout_unused;
   logic [31:0] b_dout;
   logic        bist_sel_q;
@@ -28,10 +30,19 @@ module vpc_sram_lane (
   logic        bist_read_q;   // BIST read of this macro at the last edge
   logic        bist_other_q;  // BIST read of another macro at the last edge
 
+  // BIST CLOCK GATE
+  // The BIST registers are clocked only while BIST runs, for a few edges after it ends and in reset.
+  vpc_clock_gate u_bist_gate (
+    .clk       (clk),
+    .enable    (bist_clock_en),
+    .test_mode (test_mode),
+    .gclk      (bist_clk)
+  );
+
   // BIST REGISTERS
-  // The BIST controls are registered beside the macro on the free clock, so the broadcast from the BIST
-  // port registers has a whole cycle to cross the die.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The BIST controls are registered beside the macro, so the broadcast from the BIST port registers has a
+  // whole cycle to cross the die.
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_sel_q <= 1'b0;
       bist_we_q <= 1'b0;
@@ -43,7 +54,7 @@ module vpc_sram_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     bist_addr_q <= bist_addr;
     bist_wdata_q <= bist_wdata;
   end
@@ -99,16 +110,16 @@ module vpc_sram_lane (
   assign b_rdata = b_dout;
 
   // BIST READ REGISTER
-  // BIST read data is registered at the pins on the free clock, because the
-  // macro data arrives late and the gate may close in the cycle after the read.
+  // BIST read data is registered at the pins behind the BIST gate and not the macro's gate, because the
+  // macro data arrives late and the macro's gate may close in the cycle after the read.
   // A read of another macro clears the word, so the words of all macros join
   // in an OR with no select across the die.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     bist_read_q <= bist_sel_q & bist_re_q;
     bist_other_q <= ~bist_sel_q & bist_re_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (bist_read_q) begin
       bist_rdata <= b_dout;
     end else if (bist_other_q) begin

@@ -20,9 +20,13 @@ EXEMPT = [
     ("u_out_link", "skid_count skid_rd_ptr", "read side of the output skid, drained by the port handshake"),
     ("u_out_link", "out_valid out_first out_last out_data out_group", "output port registers, on the port handshake"),
     ("u_bist u_hub_* u_join_*", "*", "BIST control, read tracking and read joins, used only while the engine is idle"),
-    ("u_row_bank u_out_link.u_shadow_* g_lane*.u_lane.u_bank", "bist_*", "BIST registers of the SRAM wrappers, on the free clock"),
+    ("u_row_bank u_out_link.u_shadow_* g_lane*.u_lane.u_bank", "bist_*", "BIST registers of the SRAM wrappers, behind their BIST gates"),
 ]
-EXEMPT_GATES = {"u_bist.u_gate": "BIST gate, opened by bist_en and reads in flight"}
+EXEMPT_GATES = {"u_bist.u_gate": "BIST gate, opened by bist_en and reads in flight",
+                "u_hub_*.u_gate u_join_*.u_gate u_row_bank.u_bist_gate u_out_link.u_shadow_*.u_bist_gate "
+                "g_lane[*].u_lane.u_bank.u_bist_gate":
+                "BIST gates of the hubs, joins and wrappers, opened only by the mode register, its exit count and "
+                "the BIST reset (checked by bist_gates_closed and lane_bist_gate_closed)"}
 
 SECTION = "// STALL HOLD"
 REFERENCE = re.compile(r"((?:(?:g_\w+\[\w+\]|u_\w+)\.)+)(\w+)((?:\[\d+\])*)")
@@ -55,14 +59,31 @@ def block_end(body, start):
     raise ValueError("unbalanced begin and end")
 
 
+def generate_scope(body, position):
+    """The for-generate scopes around a position, as name[*] joined by dots."""
+    scopes = []
+    pattern = re.compile(r"\bfor\s*\(\s*genvar[^)]*\)\s*begin\s*:\s*(\w+)|\bbegin\b|\bend\b")
+    for match in pattern.finditer(body, 0, position):
+        if match.group(1):
+            scopes.append(match.group(1) + "[*]")
+        elif match.group(0) == "begin":
+            scopes.append(None)
+        else:
+            scopes.pop()
+    return ".".join(s for s in scopes if s)
+
+
 def registers(body):
-    """Every name assigned with <= in an always_ff block, in order."""
+    """(generate scope, name) of every name assigned with <= in an always_ff block, in order."""
     found = []
     for match in re.finditer(r"\balways_ff\s*@\s*\(([^)]*)\)", body):
         block = body[match.end():block_end(body, match.end())]
         for target in re.finditer(r"^\s*(\w+)\s*(?:\[[^\]]*\]\s*)*<=", block, re.M):
-            if target.group(1) not in found:
-                found.append(target.group(1))
+            # A register's scope is where it is declared, which may lie outside the generate loop that assigns it.
+            declaration = re.search(r"\blogic\b[^;]*?\b" + target.group(1) + r"\b", body)
+            scope = generate_scope(body, declaration.start()) if declaration else ""
+            if (scope, target.group(1)) not in found:
+                found.append((scope, target.group(1)))
     return found
 
 
@@ -155,8 +176,8 @@ held = {}
 exempt = {}
 instance_list = hierarchy(modules, args.top)
 for path, module in instance_list:
-    for register in registers(modules[module]):
-        key = (lane_path(path), register)
+    for scope, register in registers(modules[module]):
+        key = (lane_path(f"{path}.{scope}" if scope else path), register)
         reason = exempt_reason(key[0], register)
         if reason:
             exempt[key] = reason
@@ -178,12 +199,13 @@ for key in sorted(set(named) - set(held) - set(exempt)):
 # GATE AND SRAM ENABLES
 for path, module in instance_list:
     path = lane_path(path)
-    if module == "vpc_clock_gate" and path not in EXEMPT_GATES:
-        if not re.search(re.escape(path.replace("[*]", "[l]")) + r"\.enable\b", section):
+    exempt_gate = any(fnmatch.fnmatchcase(path, p.replace("[*]", "[[]*[]]")) for p in " ".join(EXEMPT_GATES).split())
+    if module == "vpc_clock_gate" and not exempt_gate:
+        if not re.search(re.escape(path).replace(r"\[\*\]", r"\[\w+\]") + r"\.enable\b", section):
             problems.append(f"gate {path} has no closed check")
     if module.startswith("vpc_sram_"):
         for pin in ("a_en", "b_en"):
-            if not re.search(re.escape(path.replace("[*]", "[l]")) + r"\." + pin + r"\b", section):
+            if not re.search(re.escape(path).replace(r"\[\*\]", r"\[\w+\]") + r"\." + pin + r"\b", section):
                 problems.append(f"SRAM {path} has no closed check on {pin}")
 
 # REGISTERS OF THE NETLIST

@@ -42,8 +42,8 @@ if [ "$late_status" -eq 0 ] || grep -q '^BENCH PASS' "$work/late.log"; then
 fi
 printf '%-22s %8s %8s\n' check rtl late
 for check in $checks; do
-    on_rtl=$(grep -cE "dut\.(\w+\[[0-9]+\]\.)?$check\b" "$work/rtl.log")
-    on_late=$(grep -cE "dut\.(\w+\[[0-9]+\]\.)?$check\b" "$work/late.log")
+    on_rtl=$(grep -cE "dut\.(\w+\[[0-9]+\]\.)*$check\b" "$work/rtl.log")
+    on_late=$(grep -cE "dut\.(\w+\[[0-9]+\]\.)*$check\b" "$work/late.log")
     printf '%-22s %8d %8d\n' "$check" "$on_rtl" "$on_late"
     if [ "$on_rtl" -ne 0 ] || [ "$on_late" -eq 0 ]; then
         failed=1

@@ -1,6 +1,7 @@
 # UNIT CLOCK GATES
 # Each core unit's gate is moved beside the clock pin, so that its gated tree starts at the root; the
-# gates of the banks stay beside their macros, and those named in the settings beside their registers.
+# gates of the banks stay beside their macros, and the gates inside a unit and those named in the settings
+# beside their registers.
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 set pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -12,14 +13,7 @@ set root_y [expr {max([$core yMin], min($root_y, [$core yMax]))}]
 
 set unit_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    set drives_macro 0
-    foreach iterm [$gated getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} { set drives_macro 1 }
-    }
-    set unit [lindex [split [string map {\\ ""} [$inst getName]] .] 0]
-    if {!$drives_macro && $unit ni $gates_beside_registers} { lappend unit_gates $inst }
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [is_unit_gate $inst]} { lappend unit_gates $inst }
 }
 
 set column 0

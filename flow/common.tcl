@@ -104,6 +104,24 @@ proc bank_clock_pins {} {
     return $pins
 }
 
+# A unit gate is the one gate of a core unit (a lane's included), and goes to the clock root unless the
+# settings keep it beside its registers or it clocks a bank.
+proc is_unit_gate {inst} {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp {^([^.]+)(\.u_lane)?\.(u_gate|u_core_gate)\.u_cell$} $name -> unit]} { return 0 }
+    foreach pattern $::gates_beside_registers {
+        if {[string match $pattern $unit]} { return 0 }
+    }
+    return [expr {![clocks_bank $inst]}]
+}
+
+proc clocks_bank {gate} {
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+
 # Before the tree, the banks and the gates that clock them are timed with the planned advance.
 proc plan_bank_skew {} {
     set pins [bank_clock_pins]

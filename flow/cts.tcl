@@ -1,6 +1,31 @@
 source [file join [file dirname [info script]] common.tcl]
 read_stage $::env(FLOW_PLACE)
 
+# GATES BESIDE THEIR REGISTERS
+# Every gate but the unit gates at the root and the bank gates goes to the centre of the registers and gates
+# that it clocks, so that its gated branch stays short, and the placement is legalized again.
+set block [ord::get_db_block]
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [is_unit_gate $inst] || [clocks_bank $inst]} continue
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr sinks
+    }
+    if {$sinks == 0} continue
+    set box [$inst getBBox]
+    $inst setLocation [expr {$sum_x / $sinks - ([$box xMax] - [$box xMin]) / 2}] [expr {$sum_y / $sinks - ([$box yMax] - [$box yMin]) / 2}]
+    incr gates_moved
+}
+detailed_placement
+puts "clock gates: $gates_moved gates moved to the centre of their registers"
+
 # CLOCK TREE
 # The planned advance of the banks is given to the tree builder as a latency on their clock pins, which
 # it builds as skew from an earlier point of the tree and then removes.

@@ -55,9 +55,10 @@ set scan_flops {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_
 set bank_clock_advance 0.7
 
 # PLACE
-# The BIST gate's enable comes straight from the bist_en port with half the period, which a gate at the
-# root, clocked early, cannot give; it stays beside its registers.
-set gates_beside_registers {u_bist}
+# Only the gate of each core unit goes to the clock root. The BIST gate's enable comes straight from the
+# bist_en port with half the period, which a gate at the root, clocked early, cannot give; it stays beside
+# its registers, as do the gates of the hubs and joins and every gate inside a unit.
+set gates_beside_registers {u_bist u_hub_* u_join_*}
 set wide_bank RM_IHPSG13_2P_512x32_c2_bm_bist
 set read_fence_depth 40.0          ;# um of the strip beside a wide bank's pins that holds its read registers
 set place_density 0.5

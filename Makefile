@@ -230,6 +230,24 @@ stall-timing:
 		scripts/stall_timing.tcl >$(CHECKS)/stall_timing.log 2>&1; status=$$?; \
 		grep -E '^(FIGURE|stall |worst slack)' $(CHECKS)/stall_timing.log; exit $$status
 
+# POWER BY UNIT AND KIND
+# Over the busy window of the idle power check's workload run, with sign-off's typical parasitics.
+BREAKDOWN_NETLIST ?= $(BUILD)/final/malatya_vpc.v
+BREAKDOWN_SPEF ?= $(dir $(BUILD))signoff/run/parasitics/typ_1p20V_25C.spef
+BREAKDOWN_VCD ?= $(dir $(BUILD))signoff/idle_power/busy.vcd
+.PHONY: power-breakdown
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(BREAKDOWN_NETLIST) --spef $(BREAKDOWN_SPEF) --vcd $(BREAKDOWN_VCD) \
+		--work $(CHECKS)/power_breakdown --json $(CHECKS)/power_breakdown/figures.json
+
+# ABSTRACT AGAINST RELEASE 1.1
+# The chip sees release 1.1's outline, pins, pin order and supply pins; any other difference is listed.
+.PHONY: check-abstract
+
+check-abstract:
+	python3 scripts/compare_abstract.py views/malatya_vpc_1.1.lef $(BUILD)/views/malatya_vpc.lef
+
 # WHOLE SIGN-OFF OF THE ROUTED BLOCK, WITH THE OWN CHECKS
 .PHONY: signoff
 signoff: route
@@ -243,5 +261,3 @@ ci:
 	scripts/ci.sh
 
 include flow/picture.mk
-include eco/eco1_layout.mk
-include eco/eco1.mk

@@ -58,6 +58,17 @@ own scan_shift env NETLIST_SIM="$NETLIST_SIM" scripts/check_scan_shift.sh "$fina
 spef=$out/run/parasitics/typ_1p20V_25C.spef
 own idle_power python3 scripts/idle_power.py "$final/malatya_vpc.v" --spef "$spef" --sim "$NETLIST_SIM" \
     --work "$out/idle_power"
+own power_breakdown python3 scripts/power_breakdown.py "$final/malatya_vpc.v" --spef "$spef" \
+    --vcd "$out/idle_power/busy.vcd" --work "$out/power_breakdown" --json "$out/power_breakdown/figures.json"
+
+# STALL HOLD ON THE RTL, AND THE RUN ENABLE'S TIMING ON THE LAYOUT
+own stall_hold make check-stall-hold BUILD="$build" THREADS="$threads"
+own stall_late make check-stall-late BUILD="$build" THREADS="$threads" CHECKS="$out"
+own stall_timing make stall-timing BUILD="$build" THREADS="$threads" CHECKS="$out" \
+    STALL_DEF="$final/malatya_vpc.def" STALL_SPEF="$out/run/parasitics/slow_1p08V_125C.spef"
+
+# ABSTRACT AGAINST RELEASE 1.1
+own abstract python3 scripts/compare_abstract.py views/malatya_vpc_1.1.lef "$build/views/malatya_vpc.lef"
 
 echo
 cat "$summary"

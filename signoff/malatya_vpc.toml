@@ -37,6 +37,17 @@ to = ["u_reset_sync.meta_q", "u_reset_sync.sync_q"]
 modes = ["func"]
 reason = "the reset port asserts asynchronously and is released through the two-flop synchronizer; the release registers behind it take only the synchronized reset"
 
+# Power and the IR drop over the workload's busy window, whose ends the testbench reports.
+[power]
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
+
+# RELEASE 2.0 POWER TARGET
+# 10% below release 1.1's 154.65 mW over the same window at the typical corner.
+[[goal]]
+figure = "power_mw"
+max = 139.0
+
 # Hand-off views, which make views writes from the layout and every sign-off compares with the copies
 # in views/.
 [[rebuilt]]

@@ -17,7 +17,5 @@ set_max_fanout 8 [current_design]
 
 # RESET
 # The reset asserts asynchronously and is released through the synchronizer, so its assertion is
-# bounded by one clock period as a plain delay and its removal is not checked. In test mode it
-# bypasses the synchronizer and the bound covers its spread to every register.
-set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
+# bounded by one clock period as a plain delay (in each mode's file) and its removal is not checked.
 set_false_path -hold -from [get_ports rst_n]

@@ -16,19 +16,15 @@ if {![info exists ::flow_test_pins_free]} {
 
 source [file join [file dirname [info script]] common.sdc]
 
-# In the layout flow the reset port also reaches every register through the test-mode bypass, which
-# only the shift mode uses. That spread keeps the shift period as its bound, as in the shift mode, and
-# only the synchronizer's own flops keep the mission bound.
+# RESET
+# With test_mode held at 0 the port reaches only the synchronizer's flops, whose reset pins end the
+# mission bound. Bounding every path from the port would also end it at the test-mode selects' unused
+# input, which sign-off then times like a register. In the layout flow the reset port also reaches every
+# register through the test-mode bypass, which only the shift mode uses; that spread keeps the shift
+# period as its bound, as in the shift mode.
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_reset_sync.meta_q* u_reset_sync.sync_q*}]
 if {[info exists ::flow_test_pins_free]} {
     set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
-    set_max_delay $period -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_reset_sync.meta_q* u_reset_sync.sync_q*}]
-
-    # The test-mode selects behind the synchronizer and the release registers take the port on their other
-    # input. The mission mode holds test_mode at 0 and still bounds the port to that input by the period,
-    # so the flow bounds it alike.
-    set reset_select_inputs [get_pins -of_objects [get_nets -of_objects [get_pins {u_reset_sync.sync_q*/Q u_reset_sync.release_q*/Q}]] -filter "direction == input"]
-    set reset_selects [get_cells -of_objects $reset_select_inputs -filter "ref_name !~ sg13g2_*df*"]
-    set_max_delay $period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins -of_objects $reset_selects -filter "direction == input"]
 }
 
 # PORT BUDGETS

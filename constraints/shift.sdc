@@ -10,6 +10,10 @@ set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] common.sdc]
 
+# RESET
+# The reset bypasses the synchronizer, so the bound covers its spread to every register.
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -30,7 +30,7 @@ synth:
 floorplan: synth
 	$(STAGE) floorplan --folder $(BUILD)/floorplan \
 		--inputs $(BUILD)/synth/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan.py flow/netlist.py \
-			flow/settings.py flow/scan_swap.tcl flow/pdn.tcl \
+			flow/settings.py flow/scan_swap.tcl flow/pdn.tcl views/malatya_vpc_1.1.lef \
 		--outputs $(BUILD)/floorplan/floorplan.def -- \
 		env FLOW_NETLIST=$(BUILD)/synth/synth.v FLOW_OUT=$(BUILD)/floorplan $(PNR) flow/floorplan.tcl
 

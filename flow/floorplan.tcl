@@ -46,15 +46,50 @@ foreach box $macro_gaps {
 # (four wires of about 0.8 pF on one path of the trial so_eco4).
 
 # PINS
+# Each signal pin takes its layer and shape from the frozen abstract. A port that the abstract lacks, or a
+# pin of the abstract that the netlist lacks, stops the floorplan.
+set pin_shapes [dict create]
+set handle [open $frozen_pin_lef]
+set pin ""
+while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+        set pin $name
+        set layer ""
+    } elseif {[regexp {^\s*USE\s+(POWER|GROUND)} $line]} {
+        set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+        set layer $name
+    } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+        dict set pin_shapes $pin [list $layer $x0 $y0 $x1 $y1]
+        set pin ""
+    }
+}
+close $handle
+set ports [lsort [lmap port [get_ports *] {get_full_name $port}]]
+set frozen [lsort [dict keys $pin_shapes]]
+if {$ports ne $frozen} { error "floorplan: the ports differ from the pins of $frozen_pin_lef" }
+dict for {name shape} $pin_shapes {
+    lassign $shape layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+puts "pins: [dict size $pin_shapes] placed from $frozen_pin_lef"
+
+# Each frozen pin must still lie on its side of the die and within that side's span of the plan.
+set die_right [lindex $die_area 2]
 foreach region $pin_regions {
     lassign $region side low high layer patterns
-    set names {}
     foreach pattern $patterns {
-        foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+        foreach port [get_ports $pattern] {
+            lassign [dict get $pin_shapes [get_full_name $port]] pin_layer x0 y0 x1 y1
+            set along [expr {$side eq "bottom" ? ($x0 + $x1) / 2.0 : ($y0 + $y1) / 2.0}]
+            set edge [dict get [dict create left [expr {$x0 == 0}] right [expr {$x1 == $die_right}] bottom [expr {$y0 == 0}]] $side]
+            if {!$edge || $pin_layer ne $layer || $along < $low || $along > $high} {
+                error "floorplan: pin [get_full_name $port] is not on the $side side within $low to $high um on $layer"
+            }
+        }
     }
-    set_io_pin_constraint -pin_names $names -region $side:$low-$high
 }
-place_pins -hor_layers $pin_layer_west_east -ver_layers $pin_layer_south -min_distance 2 -corner_avoidance 10
 
 # SCAN FLOPS
 source [file join [file dirname [info script]] scan_swap.tcl]

@@ -38,6 +38,9 @@ set pins_east {out_valid out_first out_last out_data* out_group* out_ready cfg_e
 set pins_south {clk rst_n scan_en test_mode scan_in* scan_out* bist_*}
 set pin_layer_west_east Metal3
 set pin_layer_south Metal2
+# From release 2.0 every signal pin stands where release 1.1's abstract has it, which the chip's floorplan
+# keeps; the sides and layers above then only check it.
+set frozen_pin_lef views/malatya_vpc_1.1.lef
 
 # POWER GRID
 set rail_width 0.44

@@ -52,3 +52,5 @@ The RTL of commit 168b43a changed the draw. Its survivors are the result registe
 The frozen RTL of commit 15d1d52 changed the draw again (run so_func4, ``signoff run --only coverage,mutants``). Four of its five survivors are those above: the lane write decode bit (``wr_col[0]`` stuck at 1 in lane 5), the result chain's shift counter and shift flag (``shift_count_q[2]`` in lane 2, ``shift_q`` in lane 7, control), and the normalizer's gate term (control). The new one is ``test_mode`` stuck at 0 in the select of the reset synchronizer's own output. In test mode every unit takes ``rst_n`` straight from its branch select, so the synchronizer's output reaches only the release registers, whose outputs the branch selects then ignore. The select keeps the release registers' own reset pins on the port during scan, which no functional output shows, so the mutant is equivalent at the outputs. To cover the branch selects themselves, the run with every gate held open now takes one more reset in test mode and checks that ``in_ready`` is high at the third edge after the release; a copy of the RTL whose branch selects are not bypassed fails that run, and this mutant passes it, as expected.
 
 Commits cb1edd3 and 814c0d1 remove the register bits that synthesis dropped as unused, among them bits 0 to 12 of the result registers, whose mutant survived in the first two draws. The run on 814c0d1 (so_func, ``signoff run --only lock,design,bench,coverage,mutants``) passed all 15 bench items and left the same five survivors as the frozen RTL, so no new test was needed.
+
+Release 2.0's RTL (commit dc55b63) changed the draw again (run so_m1, ``signoff run --only coverage,mutants``): 27 of 30 (90%) and 19 of 20 in control (95%), with 98.5% of lines and 98.4% of branches. Its four survivors are survivors above: ``test_mode`` stuck at 0 in the synchronizer's own select (the report names the net by one of its loads, a lane bank's BIST gate), the lane write decode bit (``wr_col[0]`` stuck at 1 in lane 5), the result chain's shift counter (``shift_count_q[2]`` in lane 2) and the normalizer's gate term (control). None of the new gates, their enables or the BIST exit count survived, so no new test was needed.

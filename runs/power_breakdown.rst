@@ -109,3 +109,102 @@ The script fails when a line of the analysis can't be read, when more than 1% of
    FAIL power breakdown: no activity annotation or power report in .../pb_bad/breakdown_window.log
 
 Not checked: the clock-pin split rests on the Liberty's internal power at the clock pin with the data still; the duty of the data pins at their held value may move it by a few percent (the negative rest of the row buffer words). Leakage is the typical corner's.
+
+Release 2.0
+===========
+
+Run pb_release20 is the same analysis on the layout of run fl2_4, whose hand-off DEF (96efc4b8...) the release run so_release20 rebuilt, with the typical parasitics of so_rec20 on that layout and the busy-window dump of an idle power check on its netlist (6.44% idle ratio in the same run). Every one of the 363,629 pins had activity. The total is 132.63 mW, against sign-off's 133.58 mW on the same layout (so_rec20).
+
+By kind, release 1.1 against release 2.0
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (mW)
+     - Release 1.1 (pb_release11)
+     - Release 2.0 (pb_release20)
+     - Change
+   * - Clock-tree buffers
+     - 20.551
+     - 16.622
+     - -3.929
+   * - Clock gates
+     - 0.143
+     - 0.351
+     - +0.208
+   * - Register clock pins
+     - 37.972
+     - 22.577
+     - -15.395
+   * - Registers, rest
+     - 20.671
+     - 18.605
+     - -2.066
+   * - Combinational
+     - 39.155
+     - 39.148
+     - -0.007
+   * - SRAM macros
+     - 35.309
+     - 35.309
+     - 0.000
+   * - Leakage
+     - 0.019
+     - 0.019
+     - 0.000
+   * - Total
+     - 153.820
+     - 132.631
+     - -21.189
+   * - Sign-off's power check
+     - 154.65 (so_release11)
+     - 133.58 (so_rec20)
+     - -21.07
+
+Each change against its expected saving
+---------------------------------------
+
+The saving of each change is read from the units that it touches, standard cells only (the macros are the same in both):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Units
+     - Release 1.1 (mW)
+     - Release 2.0 (mW)
+     - Saving (mW)
+     - Expected (mW)
+   * - P1, BIST gates
+     - lane wrappers, row bank and shadow bank wrappers, hubs, joins, ``vpc_bist``
+     - 11.024
+     - 1.895
+     - 9.13
+     - 6 to 7
+   * - P2, row buffer gates
+     - normalizer
+     - 13.829
+     - 7.438
+     - 6.39
+     - 5
+   * - P3, lane group gates
+     - lanes (without their wrappers)
+     - 81.322
+     - 74.843
+     - 6.48
+     - 6
+   * - P4, group-set registers
+     - configuration
+     - 0.076
+     - 0.096
+     - -0.02
+     - none to speak of
+   * - Elsewhere
+     - output link, combiner, array, input link, reciprocal, reset synchronizer, stall, top
+     - 12.260
+     - 13.049
+     - -0.79
+     -
+
+P1 saved more than expected because the trees below the BIST gates stop as well: the lane wrappers' tree buffers fell from 2.66 to 0.79 mW. The row buffer words now take 0.08 mW at their clock pins, against 4.78 mW, and the lanes' gated groups (bank write address and data, column copy, a(i,j) and results) 1.89 mW, against 6.87 mW. The tree of the output link rose from 0.83 to 1.41 mW and the reset synchronizer's from 0.03 to 0.20 mW, which this layout's tree and its attribution to units give; the cause was not analysed further. The clock gates themselves take 0.35 mW, against 0.4 mW expected.

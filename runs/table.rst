@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. layout.png beside this table is the picture of release 1.0's hand-off (so_signoff4) that ``make layout-picture PICTURE_DEF=build/flow/final/malatya_vpc.def PICTURE_PNG=runs/layout.png`` draws: 640 pixels wide, signal wiring hidden, each side's span of pins named inside the frame with its length in um, reduced to 32 colors. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own timing unless the row says sign-off. Area is cell area without fill, macros apart (1.222 mm2).
+One row a run that decided something. layout.png beside this table is the picture of release 2.0's hand-off (fl2_4, rebuilt by so_release20) that ``make layout-picture PICTURE_DEF=build/flow/final/malatya_vpc.def PICTURE_PNG=runs/layout.png`` draws: 640 pixels wide, signal wiring hidden, each side's span of pins named inside the frame with its length in um, reduced to 32 colors. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own timing unless the row says sign-off. Area is cell area without fill, macros apart (1.222 mm2).
 
 .. list-table::
    :header-rows: 1
@@ -346,3 +346,73 @@ One row a run that decided something. layout.png beside this table is the pictur
      - 0
      - 1.466
      - signoff_release11.rst (18 passed, 0 failed, 54 min)
+   * - pb_release11 (power breakdown of release 1.1)
+     - c8786b2 / 161004b
+     - analysis of so_release11's layout
+     -
+     -
+     -
+     -
+     -
+     - 1.466
+     - power_breakdown.rst (153.82 mW)
+   * - fl2_1, so_p1 (first layout of release 2.0)
+     - power RTL without hub reset / 2df4505's gate placement
+     - GDS, sign-off bench, power, IR, slack
+     - -0.128 (sign-off, reset port at a select's unused input)
+     - -0.13
+     - +0.092
+     - none
+     - 0
+     - 1.47
+     - release20_layout.rst (133.53 mW)
+   * - fl2_2, so_t2
+     - dc55b63 / 2df4505
+     - GDS, sign-off slack
+     - recovery -1.396 (sign-off)
+     - -5.86
+     - -0.126
+     - none
+     - 0
+     - 1.47
+     - release20_layout.rst
+   * - fl2_3, so_t3
+     - dc55b63 / 3a98f82
+     - GDS, sign-off slack and power
+     - +0.104 (sign-off)
+     - 0
+     - +0.064
+     - none
+     - 0
+     - 1.48
+     - release20_layout.rst (135.05 mW; 118 pins moved)
+   * - so_m1 (coverage and mutants of the frozen RTL)
+     - dc55b63
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst (27 of 30, 19 of 20)
+   * - fl2_4, so_rec20 (record baseline)
+     - dc55b63 / 1f57027
+     - GDS, views, sign-off with --record
+     - +0.177 (sign-off)
+     - 0
+     - +0.082
+     - none
+     - 0
+     - 1.479
+     - release20_layout.rst (133.58 mW)
+   * - pb_release20 (power breakdown of release 2.0)
+     - dc55b63 / e0d7677
+     - analysis of fl2_4's layout
+     -
+     -
+     -
+     -
+     -
+     - 1.479
+     - power_breakdown.rst (132.63 mW, idle 6.44%)

@@ -2,7 +2,7 @@
 Plan design review
 ===================
 
-The architecture plan was reviewed before any design work, with nothing but the VDSL2 vectoring requirements and the plan at hand. Concrete cases were worked through it in three passes, on ordinary operation, on limits, errors and mode changes, and on the budgets. Every fault below was shown with its failing case, and the plan was changed as stated. Rows R1 to R10 come from that review. Rows R11 to R13 come from a second review of the plan, which led to the group number, the tone tags and the error rule. Row R14 records the change of the macro rows that the first placed runs called for. Rows R18 to R22 come from a reading of the first signed-off layout and its flow. Rows R23 to R30 come from the review of release 1.1's change (a wrong register keeps the working set), which worked concrete cases through the proposed RTL, ran them in the simulator and tried mutants of the changed logic before the patch was written. Rows R31 to R34 come from a reading of release 1.0's documents and records. Rows R35 to R40 come from the review of release 2.0's power plan (the specification, Power recovery), which worked stalls at the opening of a new gate, loads that end with ``run``, BIST entry and exit, resets in mid-traffic and in test mode, scan shift and the timing of the new gate enables through the plan alone, before the RTL was committed.
+The architecture plan was reviewed before any design work, with nothing but the VDSL2 vectoring requirements and the plan at hand. Concrete cases were worked through it in three passes, on ordinary operation, on limits, errors and mode changes, and on the budgets. Every fault below was shown with its failing case, and the plan was changed as stated. Rows R1 to R10 come from that review. Rows R11 to R13 come from a second review of the plan, which led to the group number, the tone tags and the error rule. Row R14 records the change of the macro rows that the first placed runs called for. Rows R18 to R22 come from a reading of the first signed-off layout and its flow. Rows R23 to R30 come from the review of release 1.1's change (a wrong register keeps the working set), which worked concrete cases through the proposed RTL, ran them in the simulator and tried mutants of the changed logic before the patch was written. Rows R31 to R34 come from a reading of release 1.0's documents and records. Rows R35 to R40 come from the review of release 2.0's power plan (the specification, Power recovery), which worked stalls at the opening of a new gate, loads that end with ``run``, BIST entry and exit, resets in mid-traffic and in test mode, scan shift and the timing of the new gate enables through the plan alone, before the RTL was committed. Rows R41 to R43 come from the layouts and the first release run of release 2.0.
 
 The last column names the run that covers each row. Layout rows name the run that closed them.
 
@@ -215,6 +215,21 @@ The last column names the run that covers each row. Layout rows name the run tha
      - The plan said that only the ``bist_en`` register and its count stay on the free clock (the link side does too), that the BIST protocol asks each read to complete before the next access (it does not), that a read before the exit reaches the joins by edge 6 (edge 4), that no register's contents change (``prod_col_q`` now holds the last captured word), and left the number of buffer gates and the release of the document unclear.
      - Each sentence corrected in the specification.
      - Not a test; the specification
+   * - R41
+     - medium
+     - Bounding every path from ``rst_n`` by one period in the mission mode ended the bound at the test-mode selects' unused input, which the flow never bounded (sign-off -0.128 ns), and bounding those inputs in the flow cut the timing through the selects (a 1.4 ns recovery miss that the flow did not see).
+     - The mission bound ends at the synchronizer's flops in the flow and at sign-off, and the shift mode bounds the port to every register (runs/release20_layout.rst).
+     - Slack of so_t3, so_rec20 and so_release20b
+   * - R42
+     - high
+     - The pin placer follows the netlist, so release 2.0's floorplan moved 118 signal pins away from release 1.1's abstract, which the chip keeps.
+     - The floorplan places every signal pin from release 1.1's committed LEF and stops if ports and LEF disagree.
+     - ``make check-abstract`` and the abstract check of so_release20b
+   * - R43
+     - low
+     - Synthesis built the reciprocal branch's reset select with a consensus term that ``test_mode`` = 0 does not block structurally, so sign-off's crossings check found 19 crossings from ``rst_n`` into the reciprocal (so_release20).
+     - Listed in the configuration as a crossing with its reason. The equivalence check proves every register's reset equal to the RTL's. A select kept as one cell behind a wrapper would remove the term, but is an RTL change after the freeze and was not made.
+     - Crossings and equivalence of so_release20b
 
 The review of release 1.1's change also worked these cases through it and found them right: an error with HOLD = 1, an error at the first group start after a reset, an error on an abandoned group, an error followed by a repair under HOLD, two erroneous starts on adjacent edges, a configuration word in the cycle before the ``in_first`` beat and in the cycle after it, a word that carries ``in_first``, an error on CTRL itself with HOLD read as 0 and as 1, stalls around the group start, the first beat's combinational set path, and the ``cfg_err`` count. Where no group start meets a wrong register, release 1.1's ``vpc_cfg`` was proved equal to release 1.0's in all outputs and state, by induction on that unit alone. The first beat's set path keeps its start points, since the HOLD branch already selected the working set, and the select now comes from the parity checks through one gate level fewer.
 

@@ -2,18 +2,18 @@
 malatya-vpc integration notes
 =============================
 
-``malatya_vpc`` is one flat hard block in IHP SG13G2, with one clock and one reset. It sits between the estimation memory, whose link enters on the west edge, and the precoder, whose coefficient store takes the output link on the east edge. Its ports and their rules are specified in doc/interface.rst, and its function, floorplan and clocking in doc/plan.rst. Every figure below names the run that made it (runs/table.rst). The figures come from the layout of release 1.0 (commit 15c5f79) unless they name release 1.1, whose layout differs from it in one cell and five nets.
+``malatya_vpc`` is one flat hard block in IHP SG13G2, with one clock and one reset. It sits between the estimation memory, whose link enters on the west edge, and the precoder, whose coefficient store takes the output link on the east edge. Its ports and their rules are specified in doc/interface.rst, and its function, floorplan and clocking in doc/plan.rst. Every figure below names the run that made it (runs/table.rst). The figures come from the layout of release 2.0 (commit 80e2d88, run so_release20b) unless they name an earlier release.
 
-Release 1.1
+Release 2.0
 ===========
 
-Release 1.1 changes what a group start does when it finds a wrong configuration register: the group keeps the working set, where release 1.0 gave it the reset values (0xFFFF, 0x0040). ``cfg_err`` pulses exactly as before, so software that rewrites a register after a ``cfg_err`` works unchanged with both, but between the error and the rewrite the coefficients of release 1.1 keep the lines out of service out. doc/interface.rst gives the rule.
+Release 2.0 is a new layout of release 1.1's function on the same outline, pins and clock. Clock gates on registers that load in few cycles, and on the BIST registers, cut the power over the workload's busy window from 154.65 mW (release 1.1) to @POWER@ mW at the typical corner (doc/plan.rst, Power recovery). For the chip:
 
-For the chip, the change is an ECO on release 1.0's hand-off (runs/eco1.rst). It removes one cell and adds one buffer in its sites, and routes five nets anew, all inside the west opening. Ports, pins, outline, clock tree, supply straps and every other cell and wire are as in release 1.0. So:
+* Unchanged: the outline, every signal pin at release 1.1's place, layer and shape, the pin order, the TopMetal1 supply straps, the port budgets, the function at the ports, the reset and the BIST protocol. ``make check-abstract`` compares release 2.0's LEF with release 1.1's committed one (kept as views/malatya_vpc_1.1.lef): the outline, pin order, pins and supply pins are equal, and only the antenna figures of 195 of the 197 pins differ, since other cells now sit behind each pin. The chip's antenna check takes them from the new LEF.
+* Changed: the Liberty models (port timing, the clock insertion delay, which rose by about 0.3 ns, and power), the GDS, the netlists and the SPEF. Take all of them from release 2.0's views.
+* BIST: the BIST registers of the hubs, the joins and the SRAM wrappers now stop seven edges after ``bist_en`` falls. The protocol is unchanged: an idle cycle after each change of ``bist_en``, and the last read's data on ``bist_rdata`` as before.
 
-* The LEF and both Liberty models of release 1.1 are byte for byte equal to release 1.0's (``make eco1-views``, compared by the rebuilt check of release 1.1's sign-off). The chip's floorplan, its top-level timing and its abstract need no change. views/ holds the models of release 1.1 again under names that carry the release (``malatya_vpc_1.1_*.lib``).
-* The GDS, the netlists and the SPEF differ and must be taken from release 1.1's views (``build/eco1/views``), since the chip's LVS and its flat timing see the changed cell.
-* Release 1.1's sign-off takes power and the static IR drop over the busy window of the workload, where release 1.0's took the whole run with its idle window. The Power section gives both.
+Release 1.1 differed from release 1.0 only in what a group start does when it finds a wrong configuration register: the group keeps the working set, where release 1.0 gave it the reset values (0xFFFF, 0x0040). Release 2.0 keeps release 1.1's rule. ``cfg_err`` pulses as in release 1.0, so software that rewrites a register after a ``cfg_err`` works with every release. doc/interface.rst gives the rule.
 
 Views
 =====
@@ -95,12 +95,12 @@ Power
 
 The block's supply pins are vertical TopMetal1 straps, VDD and VSS alternating, 5.0 um wide at a pitch of 100.8 um, over the whole height of the core. The chip's horizontal TopMetal2 straps cross them and join them with TopVia2 at every crossing. The macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to VDD and VSS inside the block.
 
-The specification gives the block 3% of the supply per rail for static IR drop. Over the busy window of the workload (18,119 to 43,050 ns of the workload run), at 154.65 mW at the typical corner and fed from the TopMetal1 straps, sign-off measured 0.112% (1.34 mV) on VDD and 0.129% (1.55 mV) on VSS on release 1.0's layout (so_power_1p0_busy, runs/power_busy_window.rst) and the same on release 1.1's (so_release11). Over the whole workload run, which ends with a 10.5 us idle window, release 1.0 gave 0.104% and 0.095% at 104.71 mW (so_signoff4). Use the busy window's figures for the chip's budget. The chip's own drop to those straps adds to that, so the chip's grid may use the rest of its budget less the block's figure.
+The specification gives the block 3% of the supply per rail for static IR drop. Over the busy window of the workload (18,119 to 43,050 ns of the workload run), at 133.58 mW at the typical corner and fed from the TopMetal1 straps, sign-off measured 0.077% (0.93 mV) on VDD and 0.149% (1.78 mV) on VSS on release 2.0's layout (so_release20b). Release 1.1 gave 0.112% and 0.129% at 154.65 mW over the same window (so_release11), as did release 1.0's layout (so_power_1p0_busy, runs/power_busy_window.rst). Over the whole workload run, which ends with a 10.5 us idle window, release 1.0 gave 0.104% and 0.095% at 104.71 mW (so_signoff4). Use the busy window's figures for the chip's budget. The chip's own drop to those straps adds to that, so the chip's grid may use the rest of its budget less the block's figure.
 
 Clock and reset
 ===============
 
-``clk`` runs at 132.48 MHz (7.548 ns) in the func mode and 25 MHz in the shift mode. The block has no other clock and generates none. Port budgets count from the mean clock arrival at the block's registers, so the chip balances its tree to ``clk`` with the block's insertion delay. Sign-off's clocks check measured that mean as 1.989 ns at the slow corner and 0.885 ns at the fast corner, with every port register within 0.099 ns of it (so_signoff4, and the same in release 1.1). The Liberty models give the arrival at a reference register near that mean with the block's 5% on-chip variation: 2.088 ns late and 1.889 ns early at the slow corner, and 0.929 ns late and 0.841 ns early at the fast corner. Inside, the SRAM macros are clocked about 0.7 ns ahead of the registers around them. That skew is planned and stays inside the block.
+``clk`` runs at 132.48 MHz (7.548 ns) in the func mode and 25 MHz in the shift mode. The block has no other clock and generates none. Port budgets count from the mean clock arrival at the block's registers, so the chip balances its tree to ``clk`` with the block's insertion delay. Sign-off's clocks check measured that mean as 2.283 ns at the slow corner and 0.997 ns at the fast corner, with every port register within 0.098 ns of it (so_rec20 on release 2.0's layout; 1.989 and 0.885 ns in releases 1.0 and 1.1). The Liberty models give the arrival at a reference register near that mean with the block's 5% on-chip variation: 2.397 ns late and 2.169 ns early at the slow corner, and 1.047 ns late and 0.947 ns early at the fast corner (2.088, 1.889, 0.929 and 0.841 ns in release 1.1). The gates under the unit gates add a level to the tree, which is why the arrival rose. Inside, the SRAM macros are clocked about 0.7 ns ahead of the registers around them. That skew is planned and stays inside the block.
 
 .. list-table:: Port budgets of the specification, counted from the mean clock arrival
    :header-rows: 1

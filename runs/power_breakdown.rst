@@ -113,7 +113,7 @@ Not checked: the clock-pin split rests on the Liberty's internal power at the cl
 Release 2.0
 ===========
 
-Run pb_release20 is the same analysis on the layout of run fl2_4, whose hand-off DEF (96efc4b8...) the release run so_release20 rebuilt, with the typical parasitics of so_rec20 on that layout and the busy-window dump of an idle power check on its netlist (6.44% idle ratio in the same run). Every one of the 363,629 pins had activity. The total is 132.63 mW, against sign-off's 133.58 mW on the same layout (so_rec20).
+Run pb_release20 is the same analysis on the layout of run fl2_4, whose hand-off DEF (96efc4b8...) the release runs so_release20 and so_release20b rebuilt, with the typical parasitics of so_rec20 on that layout and the busy-window dump of an idle power check on its netlist (6.44% idle ratio in the same run). Every one of the 363,629 pins had activity. The total is 132.63 mW, against sign-off's 133.58 mW on the same layout (so_rec20).
 
 By kind, release 1.1 against release 2.0
 ----------------------------------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. layout.png beside this table is the picture of release 2.0's hand-off (fl2_4, rebuilt by so_release20) that ``make layout-picture PICTURE_DEF=build/flow/final/malatya_vpc.def PICTURE_PNG=runs/layout.png`` draws: 640 pixels wide, signal wiring hidden, each side's span of pins named inside the frame with its length in um, reduced to 32 colors. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own timing unless the row says sign-off. Area is cell area without fill, macros apart (1.222 mm2).
+One row a run that decided something. layout.png beside this table is the picture of release 2.0's hand-off (fl2_4, rebuilt by so_release20b) that ``make layout-picture PICTURE_DEF=build/flow/final/malatya_vpc.def PICTURE_PNG=runs/layout.png`` draws: 640 pixels wide, signal wiring hidden, each side's span of pins named inside the frame with its length in um, reduced to 32 colors. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own timing unless the row says sign-off. Area is cell area without fill, macros apart (1.222 mm2).
 
 .. list-table::
    :header-rows: 1

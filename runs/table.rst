@@ -416,3 +416,43 @@ One row a run that decided something. layout.png beside this table is the pictur
      -
      - 1.479
      - power_breakdown.rst (132.63 mW, idle 6.44%)
+   * - so_release20 (make signoff --release, fresh clone)
+     - dc55b63 / e0d7677
+     - GDS, views, whole sign-off, own checks
+     - +0.177 (sign-off)
+     - 0
+     - +0.082
+     - none
+     - clean
+     - 1.479
+     - signoff_release20.rst (30 passed, crossings failed)
+   * - CI dry run, commit e0d7677 (beside so_release20)
+     - dc55b63 / e0d7677
+     - route, equivalence, layout sign-off
+     - +0.177 (sign-off)
+     - 0
+     - +0.082
+     - none
+     - 0
+     - 1.479
+     - signoff_release20.rst (11 passed, 0 failed, 33 min 45 s)
+   * - so_drc_extra20 (signoff --only drc, main and extra rules)
+     - dc55b63 / e0d7677
+     - GDS of fl2_4 (geometry of the release)
+     -
+     -
+     -
+     -
+     - clean (862 rules)
+     -
+     - signoff_release20.rst
+   * - so_release20b (make signoff --release, fresh clone): release 2.0
+     - dc55b63 / 80e2d88
+     - GDS, views, whole sign-off, own checks
+     - +0.177 (sign-off)
+     - 0
+     - +0.082
+     - none
+     - clean
+     - 1.479
+     - signoff_release20.rst

@@ -7,6 +7,7 @@ Runs
 * so_release20: ``make signoff SIGNOFF_ARGS=--release THREADS=8`` in a fresh clone of commit e0d7677 with an empty build folder, beside the CI dry run below. It rebuilt the block to the same hand-off DEF as fl2_4 (SHA-256 96efc4b8...), built and compared the views, and ended ``SIGNOFF FAIL malatya_vpc: 30 passed; failed: crossings`` after 69 minutes. Every own check passed. The crossings check found 19 unlisted crossings from ``rst_n`` to ``u_recip.valid_q``, ``u_recip.tag_q`` and the reciprocal's gate enable.
 * so_release20b: the same command in a fresh clone of commit 80e2d88, which lists those crossings with their reason, with an empty build folder. This run is release 2.0.
 * CI dry run of commit e0d7677: ``.ci/run`` in a fresh clone with an empty build folder, an empty HOME and no other environment than the search path and the kit and flow roots, side by side with so_release20: 11 passed, 0 failed, in 33 minutes 45 seconds (2,025 s). Its flow built the same DEF.
+* CI dry run of commit 6906f6b, the same way on an otherwise idle machine: 11 passed, 0 failed, in 28 minutes 41 seconds (1,721 s), with the same DEF. Steps: place 127 s, flow 841 s, function 343 s, early 219 s, equiv 53 s, layout-timing 628 s, layout 753 s.
 * so_cross20: ``signoff run --only crossings`` with the new entry on so_release20's layout: passed, the entry printed as not verified.
 
 The crossings

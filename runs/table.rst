@@ -456,3 +456,13 @@ One row a run that decided something. layout.png beside this table is the pictur
      - clean
      - 1.479
      - signoff_release20.rst
+   * - CI dry run, commit 6906f6b (idle machine)
+     - dc55b63 / 80e2d88
+     - route, equivalence, layout sign-off
+     - +0.177 (sign-off)
+     - 0
+     - +0.082
+     - none
+     - 0
+     - 1.479
+     - signoff_release20.rst (11 passed, 0 failed, 28 min 41 s)

@@ -70,7 +70,7 @@ Closed in release 2.0:
 - The power plan was reviewed before the RTL was committed (design review R35 to R40). The lane write gate opens on the lane's write request, the BIST gates are exempt from the stall rule with checks of their own, and the hubs' controls take the BIST reset.
 - The 32 redundant group-set registers of release 1.1 are removed (R30).
 - The reset port's mission bound ends at the synchronizer's flops in the flow and at sign-off alike, and the floorplan places every signal pin from release 1.1's abstract (runs/release20_layout.rst).
-- CI runs its steps side by side (33 minutes 45 seconds in a dry run from a fresh clone with an empty HOME, beside a release run; the floor is placement, route and the router's checker in a dry run, against 54 minutes).
+- CI runs its steps side by side: 28 minutes 41 seconds in a dry run of commit 6906f6b from a fresh clone with an empty HOME on an idle machine (11 passed, 0 failed), and 33 minutes 45 seconds beside a release run, against 54 minutes before. The floor is placement, route and the router's checker.
 - The kit's extra DRC rules ran on release 2.0's GDS (862 rules, no marker, 5,472 s, run so_drc_extra20).
 
 Open, and not checked:

@@ -3,6 +3,7 @@
   "files": [
     "rtl/vpc_recip_seed.sv",
     "rtl/vpc_clock_gate.sv",
+    "rtl/vpc_reset_mux.sv",
     "rtl/vpc_reset_sync.sv",
     "rtl/vpc_sram_lane.sv",
     "rtl/vpc_sram_bank.sv",

@@ -24,8 +24,14 @@ module vpc_reset_sync #(
     end
   end
 
-  // Scan drives the flops' reset pins straight from the port.
-  assign rst_sync_n = test_mode ? rst_n : sync_q;
+  // Scan drives the flops' reset pins straight from the port. Each select is one instantiated cell, so that
+  // synthesis cannot merge it with the release logic and pass the port by another term in mission mode.
+  vpc_reset_mux u_sync_mux (
+    .test_mode (test_mode),
+    .port_n    (rst_n),
+    .release_n (sync_q),
+    .rst_n     (rst_sync_n)
+  );
 
   // BRANCH REGISTERS
   // Each unit takes its release from a register of its own, placed among its flops, so no reset net
@@ -39,7 +45,12 @@ module vpc_reset_sync #(
       end
     end
 
-    assign rst_branch_n[b] = test_mode ? rst_n : release_q[b];
+    vpc_reset_mux u_mux (
+      .test_mode (test_mode),
+      .port_n    (rst_n),
+      .release_n (release_q[b]),
+      .rst_n     (rst_branch_n[b])
+    );
   end
 
 endmodule

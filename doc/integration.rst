@@ -7,7 +7,7 @@ malatya-vpc integration notes
 Release 2.0
 ===========
 
-Release 2.0 is a new layout of release 1.1's function on the same outline, pins and clock. Clock gates on registers that load in few cycles, and on the BIST registers, cut the power over the workload's busy window from 154.65 mW (release 1.1) to @POWER@ mW at the typical corner (doc/plan.rst, Power recovery). For the chip:
+Release 2.0 is a new layout of release 1.1's function on the same outline, pins and clock. Clock gates on registers that load in few cycles, and on the BIST registers, cut the power over the workload's busy window at the typical corner from 154.65 mW in release 1.1 (so_release11) to 133.58 mW (so_release20b), against a goal of at most 139.0 mW (doc/plan.rst, Power recovery). For the chip:
 
 * Unchanged: the outline, every signal pin at release 1.1's place, layer and shape, the pin order, the TopMetal1 supply straps, the port budgets, the function at the ports, the reset and the BIST protocol. ``make check-abstract`` compares release 2.0's LEF with release 1.1's committed one (kept as views/malatya_vpc_1.1.lef): the outline, pin order, pins and supply pins are equal, and only the antenna figures of 195 of the 197 pins differ, since other cells now sit behind each pin. The chip's antenna check takes them from the new LEF.
 * Changed: the Liberty models (port timing, the clock insertion delay, which rose by about 0.3 ns, and power), the GDS, the netlists and the SPEF. Take all of them from release 2.0's views.
@@ -133,7 +133,7 @@ Output link rule
 Scan
 ====
 
-The block has eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 1,110 or 1,111 ``sg13g2_sdfrbpq`` flops each, stitched by location. With ``test_mode`` = 1 every clock gate is open and the reset synchronizer is bypassed, and with ``scan_en`` = 1 the chains shift. Shift is timed at 25 MHz. Capture, with ``scan_en`` = 0 and ``test_mode`` = 1, is not timed as a mode of its own. The SRAM macros are not in the chains and are tested through BIST.
+The block has eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location from ``sg13g2_sdfrbpq`` flops. In release 1.0 they held 1,110 or 1,111 flops each (so_signoff4). Release 2.0's chains passed the floorplan and scan targets check of so_release20b, and their lengths are not recorded. With ``test_mode`` = 1 every clock gate is open and the reset synchronizer is bypassed, and with ``scan_en`` = 1 the chains shift. Shift is timed at 25 MHz. Capture, with ``scan_en`` = 0 and ``test_mode`` = 1, is not timed as a mode of its own. The SRAM macros are not in the chains and are tested through BIST.
 
 BIST
 ====

@@ -37,19 +37,6 @@ to = ["u_reset_sync.meta_q", "u_reset_sync.sync_q"]
 modes = ["func"]
 reason = "the reset port asserts asynchronously and is released through the two-flop synchronizer; the release registers behind it take only the synchronized reset"
 
-# Synthesis built the test-mode select of the reciprocal's reset branch from NAND gates with a consensus term
-# (release AND port, besides release AND NOT test_mode and test_mode AND port), where the other branches keep a
-# multiplexer. With test_mode at 0 the consensus term cannot change the select's output, but test_mode = 0 does
-# not block it structurally, so the port still reaches these pins in the search and in the timer. The
-# equivalence check proves the netlist equal to the RTL, whose select passes the port only with test_mode at 1
-# (runs/signoff_release20.rst).
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_recip.u_gate.u_cell.GATE", "u_recip.tag_q", "u_recip.valid_q"]
-modes = ["func"]
-reason = "test-mode bypass of the reciprocal's reset branch, whose select synthesis built with a redundant consensus term that test_mode = 0 leaves without effect"
-
 # Power and the IR drop over the workload's busy window, whose ends the testbench reports.
 [power]
 from_ns = "busy_start_ns"

@@ -2,7 +2,7 @@
 Plan design review
 ===================
 
-The architecture plan was reviewed before any design work, with nothing but the VDSL2 vectoring requirements and the plan at hand. Concrete cases were worked through it in three passes, on ordinary operation, on limits, errors and mode changes, and on the budgets. Every fault below was shown with its failing case, and the plan was changed as stated. Rows R1 to R10 come from that review. Rows R11 to R13 come from a second review of the plan, which led to the group number, the tone tags and the error rule. Row R14 records the change of the macro rows that the first placed runs called for. Rows R18 to R22 come from a reading of the first signed-off layout and its flow. Rows R23 to R30 come from the review of release 1.1's change (a wrong register keeps the working set), which worked concrete cases through the proposed RTL, ran them in the simulator and tried mutants of the changed logic before the patch was written. Rows R31 to R34 come from a reading of release 1.0's documents and records. Rows R35 to R40 come from the review of release 2.0's power plan (the specification, Power recovery), which worked stalls at the opening of a new gate, loads that end with ``run``, BIST entry and exit, resets in mid-traffic and in test mode, scan shift and the timing of the new gate enables through the plan alone, before the RTL was committed. Rows R41 to R43 come from the layouts and the first release run of release 2.0.
+The architecture plan was reviewed before any design work, with nothing but the VDSL2 vectoring requirements and the plan at hand. Concrete cases were worked through it in three passes, on ordinary operation, on limits, errors and mode changes, and on the budgets. Every fault below was shown with its failing case, and the plan was changed as stated. Rows R1 to R10 come from that review. Rows R11 to R13 come from a second review of the plan, which led to the group number, the tone tags and the error rule. Row R14 records the change of the macro rows that the first placed runs called for. Rows R18 to R22 come from a reading of the first signed-off layout and its flow. Rows R23 to R30 come from the review of release 1.1's change (a wrong register keeps the working set), which worked concrete cases through the proposed RTL, ran them in the simulator and tried mutants of the changed logic before the patch was written. Rows R31 to R34 come from a reading of release 1.0's documents and records. Rows R35 to R40 come from the review of release 2.0's power plan (the specification, Power recovery), which worked stalls at the opening of a new gate, loads that end with ``run``, BIST entry and exit, resets in mid-traffic and in test mode, scan shift and the timing of the new gate enables through the plan alone, before the RTL was committed. Rows R41 to R43 come from the layouts and the first release run of release 2.0. Rows R44 to R54 come from a review of the spare-cell plan (the specification, Spare cells and metal-only changes) before the flow change was committed, which worked five concrete late fixes through it on the clusters of the trial layout fl21_1 and the slack of so_release20b at the slow corner, with each fix's new wires added as lumped load of 0.2 fF/um.
 
 The last column names the run that covers each row. Layout rows name the run that closed them.
 
@@ -229,7 +229,62 @@ The last column names the run that covers each row. Layout rows name the run tha
      - low
      - Synthesis built the reciprocal branch's reset select with a consensus term that ``test_mode`` = 0 does not block structurally, so sign-off's crossings check found 19 crossings from ``rst_n`` into the reciprocal (so_release20).
      - Listed in the configuration as a crossing with its reason. The equivalence check proves every register's reset equal to the RTL's. A select kept as one cell behind a wrapper would remove the term, but is an RTL change after the freeze and was not made.
-     - Crossings and equivalence of so_release20b
+     - Crossings and equivalence of so_release20b. Release 2.1 makes every reset select one kept multiplexer cell (commit 31d032c), and the crossings check passed 3 of 3 without the entry (so_trial21)
+   * - R44
+     - medium
+     - A missing term in the POWER_FLOOR write enable of ``vpc_cfg``, worst at ``u_cfg.floor_q[9]`` (+1.169 ns today). The ``nor2_1`` of spare_r02_c02, 116 um away, takes the place of the inverter ``u_cfg._167_`` that drives the enable of all 17 registers, with wires to and from the cluster and one for the term. In series there and back it costs 0.74 ns, not 0.6 ns, because ``u_cfg._166_`` also slows from 0.12 to 0.34 ns on the new wire, and leaves +0.429 ns.
+     - The plan quotes the delay of a gate inserted into an existing path at its cluster's distance, there and back, with the extra load on the driver before it (0.74 ns at 116 um here), and a fix is timed on its layout before it is routed.
+     - Not covered; the slow setup of the fix's own sign-off
+   * - R45
+     - none
+     - A missing term in the next state of ``u_out_link.wait_valid`` (+1.289 ns today). The ``nor2_1`` of spare_r07_c13, 59 um away, goes in front of ``D``, with wires there and back and one for the term. The slack becomes +1.025 ns (0.26 ns added).
+     - None needed. Every flop of the output link has a cluster within 148 um, and this register keeps +1.025 ns.
+     - Not covered; the slow setup of the fix's own sign-off
+   * - R46
+     - low
+     - HOLD is to reset to 1. ``u_cfg.hold_q`` keeps its flop with one inverter before ``D`` and one after ``Q`` (spare_r02_c01, 92 um), and ``D`` goes from +2.975 to +2.535 ns, the paths from ``Q`` from +3.306 to +3.172 ns. ``hold_parity_q`` must then reset to 1 as well, or the first group start after reset finds CTRL wrong and pulses ``cfg_err``. That needs four inverting cells, and a cluster holds two inverters.
+     - The plan says that a parity-protected register changes its parity bit's reset too, and that ``nand2_1`` and ``nor2_1`` with joined inputs serve as the third and fourth inverter, since the cluster has no tie-high. The scan chain keeps the flop's own ``Q``.
+     - Not covered; the four-state reset check and the bench run parity on the fix
+   * - R47
+     - none
+     - The polarity of ``u_out_link.stream_bank`` is inverted. The ``inv_1`` of spare_r07_c13, 38 um away, takes its two functional loads (``u_out_link._1770_`` and ``u_array._0564_``), and the scan load stays on ``Q``. Paths from the register keep +1.301 ns today and about +1.44 ns with the lumped wires.
+     - None needed.
+     - Not covered; the slow setup of the fix's own sign-off
+   * - R48
+     - medium
+     - A register is added after ``u_out_link.release_q``, which runs on the free clock and holds on ``run``. The spare flop has no enable, so it needs a hold multiplexer (``a22oi_1`` and ``inv_1`` of spare_r07_c13, 27 um away, and ``run`` and its inverse). Clocked from ``clknet_leaf_49_clk`` (free clock, 3 sinks, 14 um) and reset from ``net13400`` (output link branch, 5 loads), it meets setup at ``D`` with +4.019 ns and recovery with +3.547 ns at slow, and hold at ``D`` with +0.141 ns at fast, while ``release_q``'s own hold falls from +0.284 to +0.238 ns. The plan's rule takes the nearest leaf with fewer than eight sinks, and the third nearest, 22 um away, is the output link's gated core clock, which can stay closed in the cycle after ``release_q`` falls, so the added register would keep its 1 and release the bank twice.
+     - The plan says that a spare flop takes a leaf of the same clock as its RTL register (the free clock or its unit's gate, named by the leaf net), that a register held by ``run`` on the free clock needs the hold multiplexer, and that the stall assertions cover it in the fix's RTL patch.
+     - The equivalence check in the fix's sign-off (next state and clock gate); not run
+   * - R49
+     - low
+     - The plan states the fanout limit of 8 only for the clock leaf. A fix that adds a load to the POWER_FLOOR enable tree finds ``rebuffer8823/Y`` at 8 loads already, and the slow corner's fanout report of so_release20b shows clock leaves at exactly 8 with slack 0. The reset nets near the fixed registers had 5 to 7 loads.
+     - The plan states the limit for every net that a fix joins, and a fix that needs a ninth load taps the net before its buffer or uses the cluster's ``buf_2``.
+     - The fanout check of the fix's own sign-off
+   * - R50
+     - medium
+     - The plan says only that the fix is judged by the frozen check with the base layers kept. Sign-off's frozen ``logic`` allows only sizes, buffers, inverter pairs, cloned gates and swapped pins, ``netlist`` every connection, and ``clock_tree`` its sinks, so each of them fails every fix of R44 to R48, and R48 adds a clock sink.
+     - The plan names the [frozen] list of a metal-only fix: ``base_layers``, ``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline``, and not ``logic``, ``netlist`` or ``clock_tree``.
+     - Sign-off frozen check in the next fix
+   * - R51
+     - medium
+     - The floorplan and scan targets check requires every spare input on a tie of its cluster and every spare output open, so it fails on the layout of any fix that uses a spare. It also exempts every ``spare_r*_c*_*`` flop from the scan rule by name, so a used spare flop is an unscanned register that nothing lists.
+     - The fix's settings list the spare cells that it uses (``spare_used``). The check holds the others to the tie rule, and reports each used spare flop as a register outside the chains. It does not name the flop's RTL register, which the fix's record gives.
+     - Floorplan and scan targets check (spare cells), run by hand with two cells listed on a DEF with one of them off its tie: passed, naming the used flop; it fails on a listed cell that is not in the layout
+   * - R52
+     - low
+     - A fix draws wires of up to twice the cluster distance (about 300 um at 150 um) onto the small inputs of size-1 spare gates. A metal-only change cannot add an antenna diode, and the plan does not say how an antenna fault on such a wire is mended.
+     - The plan says that the router mends antenna faults on a fix's nets by changing layers only, and the fix is rejected if any remain.
+     - The antenna check of the fix's own sign-off
+   * - R53
+     - low
+     - Two fixes near one cluster. R44 and R46 both fall on the configuration's clusters and fit (R44 on spare_r02_c02, R46 on spare_r02_c01). A third fix there goes to the next clusters, 146 to 206 um from ``u_cfg``, and R46 with a parity bit uses four of a cluster's eight cells.
+     - None needed in the cell mix. The plan notes that the second-nearest cluster of a control register lies about 150 um away (R45's ``wait_valid``: 59 and 151 um), which the delay of R44 then has to cover.
+     - Not covered
+   * - R54
+     - low
+     - The plan still carries three unfilled markers (the area share, the farthest cell and the run), and says FIXED where the floorplan sets FIRM (written as FIXED in the DEF). On fl21_1, with the nine-cell mix on the same grid, the farthest standard cell is 176.5 um from a cluster's flop, and every flop of ``u_cfg``, ``u_out_link``, ``u_in_link`` and ``u_array`` lies within 150 um, so the clusters near the bands' edges reach their logic.
+     - The figures are filled in from the first run of the eight-cell mix, with its run name, before the flow change is committed.
+     - Floorplan and scan targets check (spare cells) on fl21_2's hand-off DEF: 0.99% of the cell area, farthest cell 176 um; the document check fails on any unfilled marker
 
 The review of release 1.1's change also worked these cases through it and found them right: an error with HOLD = 1, an error at the first group start after a reset, an error on an abandoned group, an error followed by a repair under HOLD, two erroneous starts on adjacent edges, a configuration word in the cycle before the ``in_first`` beat and in the cycle after it, a word that carries ``in_first``, an error on CTRL itself with HOLD read as 0 and as 1, stalls around the group start, the first beat's combinational set path, and the ``cfg_err`` count. Where no group start meets a wrong register, release 1.1's ``vpc_cfg`` was proved equal to release 1.0's in all outputs and state, by induction on that unit alone. The first beat's set path keeps its start points, since the HOLD branch already selected the working set, and the select now comes from the parity checks through one gate level fewer.
 

@@ -15,7 +15,7 @@ STAGE := python3 flow/stage.py
 export FLOW_THREADS := $(THREADS)
 export PYTHONDONTWRITEBYTECODE := 1
 
-.PHONY: all synth floorplan place cts grt route picture check-floorplan early ci-flow
+.PHONY: all synth floorplan place cts grt route picture check-floorplan check-floorplan-faults early ci-flow
 
 all: place
 
@@ -30,7 +30,7 @@ synth:
 floorplan: synth
 	$(STAGE) floorplan --folder $(BUILD)/floorplan \
 		--inputs $(BUILD)/synth/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan.py flow/netlist.py \
-			flow/settings.py flow/scan_swap.tcl flow/pdn.tcl views/malatya_vpc_1.1.lef \
+			flow/settings.py flow/scan_swap.tcl flow/spare_cells.tcl flow/pdn.tcl views/malatya_vpc_2.0.lef \
 		--outputs $(BUILD)/floorplan/floorplan.def -- \
 		env FLOW_NETLIST=$(BUILD)/synth/synth.v FLOW_OUT=$(BUILD)/floorplan $(PNR) flow/floorplan.tcl
 
@@ -179,6 +179,19 @@ check-floorplan: place
 		--settings flow/settings.tcl --liberty $(SLOW_CELLS) $(addprefix --lef ,$(BANK_LEFS)) \
 		--cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
+# The spare cell check must fail on a placed DEF with one cluster removed and on one with a spare input
+# taken off its tie.
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --netlist $(BUILD)/synth/synth.v --settings flow/settings.tcl \
+	--liberty $(SLOW_CELLS) $(addprefix --lef ,$(BANK_LEFS)) --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+check-floorplan-faults: place
+	python3 scripts/spare_faults.py $(BUILD)/place/place.def --out $(CHECKS)/spare_faults
+	for fault in cluster_removed input_open; do \
+		$(FLOORPLAN_CHECK) $(CHECKS)/spare_faults/$$fault.def >$(CHECKS)/spare_faults/$$fault.txt; status=$$?; \
+		grep -E '^FAIL +spare cells' $(CHECKS)/spare_faults/$$fault.txt || { echo "$$fault: the spare cell check passed"; exit 1; }; \
+		[ $$status -eq 1 ] || { echo "$$fault: the check exited $$status"; exit 1; }; \
+	done
+
 early: place
 	signoff run signoff/malatya_vpc.toml --early $(BUILD)/place/place.def
 
@@ -225,10 +238,10 @@ check-stall-late:
 	NETLIST_SIM=$(NETLIST_SIM) scripts/check_stall_late.sh $(CHECKS)/stall_late
 
 stall-timing:
-	mkdir -p $(CHECKS)
+	mkdir -p $(CHECKS)/stall_timing
 	env STALL_DEF=$(STALL_DEF) STALL_SPEF=$(STALL_SPEF) openroad -no_splash -threads $(THREADS) -exit \
-		scripts/stall_timing.tcl >$(CHECKS)/stall_timing.log 2>&1; status=$$?; \
-		grep -E '^(FIGURE|stall |worst slack)' $(CHECKS)/stall_timing.log; exit $$status
+		scripts/stall_timing.tcl >$(CHECKS)/stall_timing/timing.log 2>&1; status=$$?; \
+		grep -E '^(FIGURE|stall |worst slack)' $(CHECKS)/stall_timing/timing.log; exit $$status
 
 # POWER BY UNIT AND KIND
 # Over the busy window of the idle power check's workload run, with sign-off's typical parasitics.
@@ -241,12 +254,12 @@ power-breakdown:
 	python3 scripts/power_breakdown.py $(BREAKDOWN_NETLIST) --spef $(BREAKDOWN_SPEF) --vcd $(BREAKDOWN_VCD) \
 		--work $(CHECKS)/power_breakdown --json $(CHECKS)/power_breakdown/figures.json
 
-# ABSTRACT AGAINST RELEASE 1.1
-# The chip sees release 1.1's outline, pins, pin order and supply pins; any other difference is listed.
+# ABSTRACT AGAINST RELEASE 2.0
+# The chip sees release 2.0's outline, pins, pin order and supply pins; any other difference is listed.
 .PHONY: check-abstract
 
 check-abstract:
-	python3 scripts/compare_abstract.py views/malatya_vpc_1.1.lef $(BUILD)/views/malatya_vpc.lef
+	python3 scripts/compare_abstract.py views/malatya_vpc_2.0.lef $(BUILD)/views/malatya_vpc.lef
 
 # WHOLE SIGN-OFF OF THE ROUTED BLOCK, WITH THE OWN CHECKS
 .PHONY: signoff

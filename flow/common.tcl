@@ -42,6 +42,7 @@ proc tool_setup {} {
 proc read_stage {def} {
     read_def $def
     tool_setup
+    hold_spares
     read_flow_sdc
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
@@ -185,6 +186,14 @@ proc report_stage {name} {
     report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/${name}_setup_paths.txt
     report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/${name}_hold_paths.txt
     report_design_area > $reports/${name}_area.txt
+}
+
+# Repair leaves the spare cells and their tie nets as placed.
+proc hold_spares {} {
+    set cells [get_cells -quiet spare_*]
+    if {[llength $cells]} { set_dont_touch $cells }
+    set nets [get_nets -quiet spare_*]
+    if {[llength $nets]} { set_dont_touch $nets }
 }
 
 # Supply pins of every cell, the fillers and the cells that repair adds included.

@@ -94,6 +94,9 @@ foreach region $pin_regions {
 # SCAN FLOPS
 source [file join [file dirname [info script]] scan_swap.tcl]
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # POWER GRID
 source [file join [file dirname [info script]] pdn.tcl]
 

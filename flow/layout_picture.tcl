@@ -61,7 +61,9 @@ if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
         set y [expr {$bottom - $gap}]
         set vertical top
     }
-    set text "[llength $marked] marked cells"
+    set what "marked cells"
+    if {[info exists ::env(PICTURE_MARK_TEXT)] && $::env(PICTURE_MARK_TEXT) ne ""} { set what $::env(PICTURE_MARK_TEXT) }
+    set text "[llength $marked] $what"
     if {($left + $right) / 2 < $width / 2} {
         add_outlined_label $left $y "$vertical left" "#00ff00" 12 $text
     } else {

@@ -38,9 +38,9 @@ set pins_east {out_valid out_first out_last out_data* out_group* out_ready cfg_e
 set pins_south {clk rst_n scan_en test_mode scan_in* scan_out* bist_*}
 set pin_layer_west_east Metal3
 set pin_layer_south Metal2
-# From release 2.0 every signal pin stands where release 1.1's abstract has it, which the chip's floorplan
-# keeps; the sides and layers above then only check it.
-set frozen_pin_lef views/malatya_vpc_1.1.lef
+# Every signal pin stands where release 2.0's abstract has it (release 1.1's place), which the chip's
+# floorplan keeps; the sides and layers above then only check it.
+set frozen_pin_lef views/malatya_vpc_2.0.lef
 
 # POWER GRID
 set rail_width 0.44
@@ -51,6 +51,23 @@ set strap_topmetal1 {5.0 100.8}    ;# width and pitch of the straps that are the
 set scan_chains 8
 set synchronizers {u_reset_sync}   ;# no chain ends on the first stage of these
 set scan_flops {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+
+# SPARE CELLS
+# Clusters for fixes in metal alone, on a grid of at most this pitch over the core. Every input is tied
+# low, the flop's clock and reset included, so that no spare loads the clock tree or joins a chain.
+set spare_cluster {sg13g2_dfrbpq_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_a22oi_1 sg13g2_o21ai_1 sg13g2_nand2_1
+    sg13g2_nor2_1 sg13g2_buf_2}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_pitch 160.0              ;# um, at most, in x and y
+set spare_macro_clearance 20.0     ;# um from a macro's edge
+set spare_pin_clearance 30.0       ;# um from a signal pin
+set spare_search_steps 12          ;# rows up and down, and steps along the row, to find free sites
+set spare_search_step 5.0          ;# um along the row
+set spare_clusters 120             ;# placed on this grid, checked on the layout
+set spare_reach 200.0              ;# um, Manhattan, from any standard cell to a spare flop
+set spare_area_share 0.02          ;# of the placed cell area, at most
+set spare_used {}                  ;# spare cells that a fix in metal has taken, which leave the tie rule
 
 # CLOCK
 # Every bank takes its clock ahead of the registers around it (planned skew of the specification); the

@@ -86,12 +86,41 @@ def read_def(path):
     return design
 
 
+def lef_directions(path):
+    """Signal pins of each cell in a LEF file, with their directions."""
+    directions = {}
+    macro = pin = None
+    for line in open(path):
+        match = re.match(r"\s*MACRO\s+(\S+)", line)
+        if match:
+            macro = match.group(1)
+            directions[macro] = {}
+            continue
+        match = re.match(r"\s*PIN\s+(\S+)", line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r"\s*DIRECTION\s+(\w+)", line)
+        if match and macro and pin:
+            directions[macro][pin] = match.group(1)
+        if re.match(r"\s*USE\s+(POWER|GROUND)", line) and macro and pin:
+            directions[macro].pop(pin, None)
+    return directions
+
+
+def spare_cluster_of(name):
+    match = re.match(r"(spare_r\d+_c\d+)_", name)
+    return match.group(1) if match else None
+
+
 class Report:
     def __init__(self):
         self.failures = 0
+        self.names = set()
 
     def check(self, name, passed, detail):
         print(f"{'PASS' if passed else 'FAIL'}  {name:<14} {detail}")
+        self.names.add(name)
         if not passed:
             self.failures += 1
 
@@ -256,7 +285,8 @@ def main():
         for inst, pin in terminals:
             loads.setdefault((inst, pin), net)
     flops = {name for name, value in components.items() if value[0].startswith("sg13g2_sdfrbpq")}
-    plain = [name for name, value in components.items() if re.match(r"sg13g2_dfrbp", value[0])]
+    # The spare flops stay out of the chains: their clock and reset are tied until a fix uses them.
+    plain = [name for name, value in components.items() if re.match(r"sg13g2_dfrbp", value[0]) and not spare_cluster_of(name)]
 
     def sinks(net, seen=()):
         """Pins that a net reaches through buffers, inverters and delay cells."""
@@ -331,6 +361,81 @@ def main():
     report.check("scan chains", not chain_faults and len(lengths) == chains,
                  "; ".join(chain_faults[:4]) or f"{chains} chains of {min(lengths)} to {max(lengths)} flops")
 
+    # SPARE CELLS
+    # Every cluster holds the cells of the settings and its ties, fixed, with each input on a tie of its own
+    # cluster and each output open. Every other standard cell lies within the reach of a cluster's flop.
+    spare_faults = []
+    clusters = {}
+    for name, value in components.items():
+        cluster = spare_cluster_of(name)
+        if cluster:
+            clusters.setdefault(cluster, []).append(name)
+    directions = lef_directions(args.cell_lef) if args.cell_lef else {}
+    logic = [str(master) for master in config["spare_cluster"]]
+    inputs = sum(1 for master in logic for pin, way in directions.get(master, {}).items() if way == "INPUT")
+    ties = math.ceil(inputs / int(config["spare_tie_fanout"])) if inputs else 0
+    wanted = sorted(logic + [config["spare_tie"]] * ties)
+    if not directions:
+        spare_faults.append("no cell LEF to read pin directions from")
+    if len(clusters) != int(config["spare_clusters"]):
+        spare_faults.append(f"{len(clusters)} clusters, the settings plan {int(config['spare_clusters'])}")
+    drivers = {}
+    for net, terminals in design["nets"].items():
+        for inst, pin in terminals:
+            if inst in components and directions.get(components[inst][0], {}).get(pin) == "OUTPUT":
+                drivers.setdefault(net, []).append(inst)
+    # A fix in metal lists the spare cells that it uses: they keep their places but leave the tie rule, and
+    # a used flop is a register outside the chains.
+    used = {str(name) for name in config.get("spare_used", [])}
+    unknown = sorted(name for name in used if spare_cluster_of(name) not in clusters or name not in components)
+    if unknown:
+        spare_faults.append(f"used spare {unknown[0]} is not in the layout")
+    flop_places = []
+    spare_area = 0.0
+    for cluster, names in sorted(clusters.items()):
+        masters = sorted(components[name][0] for name in names)
+        if masters != wanted:
+            spare_faults.append(f"{cluster} holds {len(names)} cells, not the {len(wanted)} of the settings")
+        for name in names:
+            master, status, x, y, orient = components[name]
+            spare_area += areas.get(master, 0.0)
+            if status not in ("FIXED", "FIRM"):
+                spare_faults.append(f"{name} is {status}, not fixed")
+            if master.startswith("sg13g2_dfrbp") and x is not None and name not in used:
+                flop_places.append((x, y))
+            if name in used:
+                continue
+            for pin, way in directions.get(master, {}).items():
+                net = loads.get((name, pin))
+                if way == "INPUT":
+                    source = drivers.get(net, []) if net else []
+                    if len(source) != 1 or components[source[0]][0] != config["spare_tie"] or spare_cluster_of(source[0]) != cluster:
+                        spare_faults.append(f"{name}/{pin} is not on a tie of {cluster}")
+                elif way == "OUTPUT" and net and master != config["spare_tie"]:
+                    if any(inst != name for inst, _ in design["nets"][net]):
+                        spare_faults.append(f"{name}/{pin} drives {net}")
+    reach = float(config["spare_reach"])
+    farthest = (0.0, None)
+    for name, (master, status, x, y, orient) in components.items():
+        if x is None or master in sizes or spare_cluster_of(name) or master.startswith("sg13g2_fill_"):
+            continue
+        distance = min((abs(x - fx) + abs(y - fy) for fx, fy in flop_places), default=math.inf)
+        if distance > farthest[0]:
+            farthest = (distance, name)
+    if farthest[0] > reach:
+        spare_faults.append(f"{farthest[1]} is {farthest[0]:.0f} um from the nearest spare flop, over {reach:.0f} um")
+    placed_cells = sum(areas.get(master, 0.0) for name, (master, *_) in components.items()
+                       if master not in sizes and not master.startswith("sg13g2_fill_"))
+    share = spare_area / placed_cells if placed_cells else math.inf
+    if share > float(config["spare_area_share"]):
+        spare_faults.append(f"spares take {100 * share:.2f}% of the cell area, over {100 * float(config['spare_area_share']):.0f}%")
+    spare_count = sum(len(names) for names in clusters.values())
+    used_flops = sorted(name for name in used if components.get(name, ("",))[0].startswith("sg13g2_dfrbp"))
+    report.check("spare cells", not spare_faults,
+                 "; ".join(spare_faults[:4]) or f"{len(clusters)} clusters of {len(wanted)} cells ({spare_count} cells, "
+                 f"{spare_area:.0f} um2, {100 * share:.2f}% of the cell area), farthest cell {farthest[0]:.0f} um from a spare flop, "
+                 f"{len(used)} used" + (f", flops outside the chains: {', '.join(used_flops)}" if used_flops else ""))
+
     # ROUTING LAYERS
     layer_faults = []
     for key in ("signal_layers", "clock_layers"):
@@ -345,7 +450,7 @@ def main():
     report.check("layers", not layer_faults, "; ".join(layer_faults) or
                  f"signals {config['signal_layers']}, grid on {', '.join(sorted(design['supply_layers']))}")
 
-    print(f"{report.failures} of 10 checks failed" if report.failures else "floorplan and scan targets met")
+    print(f"{report.failures} of {len(report.names)} checks failed" if report.failures else "floorplan and scan targets met")
     return 1 if report.failures else 0
 
 

@@ -45,17 +45,19 @@ add() {
 add place "" "" make place THREADS="$threads"
 add flow "place" "" make route THREADS="$threads"
 
-# FUNCTION, MODEL AND THE STALL CHECKS ON A COPY WHOSE HOLD COMES ONE CYCLE LATE, BESIDE THE FLOW
+# FUNCTION, MODEL, THE STALL CHECKS ON A COPY WHOSE HOLD COMES ONE CYCLE LATE AND THE DOCUMENTS, BESIDE THE FLOW
 add function "" "" verdict signoff run signoff/malatya_vpc.toml --only lock,design,bench,coverage,mutants \
     -j "$function_jobs" --out "$ci/function"
 add model "" "function" python3 model/test_model.py
 add stall-late "" "model" make check-stall-late
+add documents "" "" scripts/check_documents.sh
 
 # CHECKS OF THE PLACED DESIGN, BESIDE THE ROUTE
 # The route's make call passes through the same stages, so these calls take them as made (-o) and run
 # none of their recipes alongside it.
 add floorplan "place" "" make check-floorplan -o place
-add stall-hold "place" "floorplan" make check-stall-hold -o synth
+add floorplan-faults "place" "floorplan" make check-floorplan-faults -o place
+add stall-hold "place" "floorplan-faults" make check-stall-hold -o synth
 add early "place" "stall-hold" verdict signoff run signoff/malatya_vpc.toml --early "$build/flow/place/place.def" \
     -j "$early_jobs" --out "$ci/early"
 

@@ -54,10 +54,11 @@ for {set n 0} {$n < [llength $tree_nets]} {incr n} {
     }
 }
 
-# A register off the tree would be counted as logic, so it is an error.
+# A register off the tree would be counted as logic, so it is an error. Spare flops are the exception:
+# their clock pin is tied low until a fix uses them, and they count with the logic.
 foreach instance [all_registers -cells] {
     set name [get_full_name $instance]
-    if {![info exists part($name)]} {
+    if {![info exists part($name)] && ![regexp {^spare_r\d+_c\d+_} $name]} {
         puts "Error: register $name is not on the clock tree"
     }
 }

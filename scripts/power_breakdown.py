@@ -19,6 +19,7 @@ UNANNOTATED_LIMIT = 0.01
 SUM_TOLERANCE = 1e-4
 NUMBER = r"(-?[0-9.]+(?:e[-+]?[0-9]+)?)"
 FILL = re.compile(r"^(FILLER|TAP|PHY|ANTENNA|fill|tap)", re.I)
+SPARE = re.compile(r"^spare_r\d+_c\d+_")
 
 
 def fail(message):
@@ -29,6 +30,8 @@ def fail(message):
 def unit_of(name):
     """The unit of a named cell: the top-level instance, with a lane's bank and a wrapper's macro apart."""
     parts = name.split(".")
+    if SPARE.match(name):
+        return "spare cells"
     if len(parts) < 2:
         return None
     if parts[0].startswith("g_lane["):

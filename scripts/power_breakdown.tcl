@@ -60,9 +60,11 @@ for {set n 0} {$n < [llength $tree_nets]} {incr n} {
         }
     }
 }
+# Spare flops have their clock pin tied low until a fix uses them, and count with the logic.
 foreach instance [all_registers -cells] {
-    if {![info exists kind([get_full_name $instance])]} {
-        puts "Error: register [get_full_name $instance] is not on the clock tree"
+    set name [get_full_name $instance]
+    if {![info exists kind($name)] && ![regexp {^spare_r\d+_c\d+_} $name]} {
+        puts "Error: register $name is not on the clock tree"
     }
 }
 
@@ -108,7 +110,8 @@ if {$::env(POWER_VCD) ne ""} {
 }
 # The clock gates' own latches count as registers to the analysis, and stay with the gates.
 foreach instance [all_registers -cells] {
-    if {$kind([get_full_name $instance]) ne "register"} {
+    set name [get_full_name $instance]
+    if {![info exists kind($name)] || $kind($name) ne "register"} {
         continue
     }
     set clock [get_pins -of_objects $instance -filter "is_register_clock"]

@@ -67,8 +67,8 @@ own stall_late make check-stall-late BUILD="$build" THREADS="$threads" CHECKS="$
 own stall_timing make stall-timing BUILD="$build" THREADS="$threads" CHECKS="$out" \
     STALL_DEF="$final/malatya_vpc.def" STALL_SPEF="$out/run/parasitics/slow_1p08V_125C.spef"
 
-# ABSTRACT AGAINST RELEASE 1.1
-own abstract python3 scripts/compare_abstract.py views/malatya_vpc_1.1.lef "$build/views/malatya_vpc.lef"
+# ABSTRACT AGAINST RELEASE 2.0
+own abstract python3 scripts/compare_abstract.py views/malatya_vpc_2.0.lef "$build/views/malatya_vpc.lef"
 
 echo
 cat "$summary"

@@ -72,6 +72,101 @@ foreach inst [$block getInsts] {
         lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
+# BRANCHES ACROSS A MACRO ROW
+# A cell of the tree whose input net comes from the far side of a macro row gets a wire that the router
+# may take round the row, which the placement estimate does not see: on one layout a net of the tree went
+# 2.4 mm round the west opening and made a BIST port register 0.8 ns later than the mean, beyond the port
+# skew limit. Such a cell moves to the nearest net of the same clock and polarity on its own side that has
+# room below the cluster size and an estimated arrival within the tolerance of its own.
+source [file join [file dirname [info script]] clock_report.tcl]
+set branch_tolerance 0.05          ;# ns of estimated clock arrival
+estimate_parasitics -placement
+
+proc clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {![regexp {\(clk \^\) [rf] ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+    if {![string is double -strict $early] || ![string is double -strict $late]} { return "" }
+    expr {($early + $late) / 2}
+}
+
+proc iterm_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc tree_inversions {net} {
+    set count 0
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        if {[string match *inv* [[$driver getMaster] getName]]} { incr count }
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+        }
+        if {$input eq ""} break
+        set net $input
+    }
+    return [expr {$count % 2}]
+}
+
+set branches [dict create]
+foreach net [$block getNets] {
+    if {![regexp {^clknet_(?:\d+_\d+_(?:0|_f)|leaf_\d+)_(.*)$} [$net getName] -> root]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [inst_center [$iterm getInst]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || $loads eq ""} continue
+    set arrival [clock_arrival [iterm_pin [lindex $loads 0]]]
+    if {$arrival ne ""} { dict lappend branches [list $root [tree_inversions $net]] [list $net $driver $loads $arrival] }
+}
+set branch_moves 0
+dict for {key nets} $branches {
+    foreach branch $nets {
+        lassign $branch net driver loads
+        if {[string match clknet_leaf_* [$net getName]]} continue
+        foreach iterm $loads {
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            set load [inst_center [$iterm getInst]]
+            if {![crosses_macro $driver $load $macro_boxes]} continue
+            set arrival [clock_arrival [iterm_pin $iterm]]
+            if {$arrival eq ""} continue
+            set best ""
+            set best_distance 0
+            foreach other $nets {
+                lassign $other other_net other_driver other_loads other_arrival
+                if {$other_net eq $net || [llength [$other_net getITerms]] > $cts_cluster_size} continue
+                if {[crosses_macro $other_driver $load $macro_boxes]} continue
+                if {abs($other_arrival - $arrival) > $branch_tolerance} continue
+                set distance [expr {abs([lindex $other_driver 0] - [lindex $load 0]) + abs([lindex $other_driver 1] - [lindex $load 1])}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $other_net
+                    set best_gap [expr {abs($other_arrival - $arrival)}]
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                puts "cts: [[$iterm getInst] getName] is fed across a macro row by [$net getName], and no net on its side has its arrival"
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            incr branch_moves
+            puts [format "cts: %s moved from %s to %s, %.3f ns apart, %.0f um" [[$iterm getInst] getName] [$net getName] \
+                [$best getName] $best_gap [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+        }
+    }
+}
+puts "cts: $branch_moves tree cells moved to a net of their arrival on their side of the macro rows"
+
 set leaves [dict create]
 foreach net [$block getNets] {
     if {![regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root]} continue

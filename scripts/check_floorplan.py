@@ -358,8 +358,10 @@ def main():
         chain_faults.append(f"{len(flops - enables)} scan flops without scan_en on SCE")
     if lengths and max(lengths) - min(lengths) > max(2, 0.01 * max(lengths)):
         chain_faults.append(f"chains of {min(lengths)} to {max(lengths)} flops are not balanced")
+    spare_flops = sum(1 for name, value in components.items() if re.match(r"sg13g2_dfrbp", value[0]) and spare_cluster_of(name))
     report.check("scan chains", not chain_faults and len(lengths) == chains,
-                 "; ".join(chain_faults[:4]) or f"{chains} chains of {min(lengths)} to {max(lengths)} flops")
+                 "; ".join(chain_faults[:4]) or f"{chains} chains of {min(lengths)} to {max(lengths)} flops; "
+                 f"{spare_flops} spare flops left out, their clock tied until a fix uses them")
 
     # SPARE CELLS
     # Every cluster holds the cells of the settings and its ties, fixed, with each input on a tie of its own

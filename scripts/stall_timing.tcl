@@ -56,9 +56,12 @@ puts "FIGURE stall_tree_depth $tree_depth"
 set flop_pins {}
 set gate_pins {}
 set bank_pins {}
+set spare_flops 0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
-    if {[string match sg13g2_*dfrbp* $master]} {
+    if {[string match sg13g2_*dfrbp* $master] && [regexp {^spare_r\d+_c\d+_} [get_full_name $cell]]} {
+        incr spare_flops
+    } elseif {[string match sg13g2_*dfrbp* $master]} {
         lappend flop_pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
     } elseif {$master eq "sg13g2_slgcp_1"} {
         lappend gate_pins [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
@@ -66,6 +69,8 @@ foreach cell [get_cells *] {
         foreach name {A_MEN A_WEN B_MEN B_REN} { lappend bank_pins [get_pins -of_objects $cell -filter "lib_pin_name == $name"] }
     }
 }
+
+puts "stall spare: $spare_flops spare flops left out, since their clock and inputs are tied until a fix uses them"
 
 # WORST PATH FROM THE PORT REGISTER TO EACH KIND
 # A path's depth counts the buffers and inverters on it, those of the enable trees behind the unit

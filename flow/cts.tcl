@@ -77,7 +77,9 @@ foreach inst [$block getInsts] {
 # may take round the row, which the placement estimate does not see: on one layout a net of the tree went
 # 2.4 mm round the west opening and made a BIST port register 0.8 ns later than the mean, beyond the port
 # skew limit. Such a cell moves to the nearest net of the same clock and polarity on its own side that has
-# room below the cluster size and an estimated arrival within the tolerance of its own.
+# room below the cluster size and an estimated arrival within the tolerance of its own. Leaf nets take no
+# such cell: their small drivers are sized for their own cluster, and one leaf that took a buffer 521 um
+# away broke the clock slew limit at typical (250 ps on fl21_3).
 source [file join [file dirname [info script]] clock_report.tcl]
 set branch_tolerance 0.05          ;# ns of estimated clock arrival
 estimate_parasitics -placement
@@ -144,6 +146,7 @@ dict for {key nets} $branches {
             foreach other $nets {
                 lassign $other other_net other_driver other_loads other_arrival
                 if {$other_net eq $net || [llength [$other_net getITerms]] > $cts_cluster_size} continue
+                if {[string match clknet_leaf_* [$other_net getName]]} continue
                 if {[crosses_macro $other_driver $load $macro_boxes]} continue
                 if {abs($other_arrival - $arrival) > $branch_tolerance} continue
                 set distance [expr {abs([lindex $other_driver 0] - [lindex $load 0]) + abs([lindex $other_driver 1] - [lindex $load 1])}]

@@ -229,7 +229,7 @@ The last column names the run that covers each row. Layout rows name the run tha
      - low
      - Synthesis built the reciprocal branch's reset select with a consensus term that ``test_mode`` = 0 does not block structurally, so sign-off's crossings check found 19 crossings from ``rst_n`` into the reciprocal (so_release20).
      - Listed in the configuration as a crossing with its reason. The equivalence check proves every register's reset equal to the RTL's. A select kept as one cell behind a wrapper would remove the term, but is an RTL change after the freeze and was not made.
-     - Crossings and equivalence of so_release20b. Release 2.1 makes every reset select one kept multiplexer cell (commit 31d032c), and the crossings check passed 3 of 3 without the entry (so_trial21)
+     - Crossings and equivalence of so_release20b. Release 2.1 makes every reset select one kept multiplexer cell (commit c7c88fb), and the crossings check passed 3 of 3 without the entry (so_trial21)
    * - R44
      - medium
      - A missing term in the POWER_FLOOR write enable of ``vpc_cfg``, worst at ``u_cfg.floor_q[9]`` (+1.169 ns today). The ``nor2_1`` of spare_r02_c02, 116 um away, takes the place of the inverter ``u_cfg._167_`` that drives the enable of all 17 registers, with wires to and from the cluster and one for the term. In series there and back it costs 0.74 ns, not 0.6 ns, because ``u_cfg._166_`` also slows from 0.12 to 0.34 ns on the new wire, and leaves +0.429 ns.

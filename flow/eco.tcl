@@ -50,7 +50,11 @@ proc layout_state {} {
 # A net that breaks the slew limit because its wire goes round a macro row gets a repeater where the wire
 # turns farthest from its pins: the box of its pins and the box of its wire are compared side by side,
 # and the side on which the wire reaches out most takes the repeater, halfway between the pins along the
-# other axis. The wires' extent is read from the routed DEF.
+# other axis. The wires' extent is read from the routed DEF. So does a net on a path that misses setup at
+# the slow corner: the ECO stage routes the nets that it touched anew, and on the layout of commit
+# dca5b0c one of them (net9147, 430 um across the middle pair of macro rows before the ECO) went 2,075 um
+# round through the west opening, which left the enable of lane 0's clock gate 0.094 ns short at
+# sign-off, under a slew of 1.66 ns that the slew limit still allows.
 proc wire_extents {def names} {
     set extents [dict create]
     set handle [open $def]
@@ -97,6 +101,31 @@ proc repeat_detours {} {
     }
     close $handle
     puts "eco: [dict size $nets] nets break the slew limit at the slow corner"
+    set slew_nets $nets
+    set failing [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 0]
+    # The flow leaves scan_en free, so its paths to the scan inputs miss here; sign-off holds it at 0 in
+    # the func mode and times shift at 25 MHz, so those paths take no repeater. Nets of the clock tree
+    # take none either.
+    set on_paths 0
+    set scan_paths 0
+    foreach path $failing {
+        set points [get_property $path points]
+        if {[get_full_name [get_property [lindex $points 0] pin]] eq "scan_en"} {
+            incr scan_paths
+            continue
+        }
+        foreach point $points {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $nets [$net getName]]} continue
+            dict set nets [$net getName] $net
+            incr on_paths
+        }
+    }
+    puts "eco: $on_paths more nets lie on [expr {[llength $failing] - $scan_paths}] paths that miss setup at the slow corner\
+        ($scan_paths more from scan_en left out)"
     set extents [wire_extents $::env(FLOW_ROUTE) $nets]
     set scale [$::block getDbUnitsPerMicron]
     dict for {name net} $nets {
@@ -119,7 +148,9 @@ proc repeat_detours {} {
             [list [expr {$py1 - $wy1}] $mid_x $wy1] [list [expr {$wy2 - $py2}] $mid_x $wy2]]
         lassign [lindex [lsort -real -decreasing -index 0 $sides] 0] reach x y
         if {$reach < $::detour_reach * $scale} {
-            puts "eco: $name reaches [expr {$reach / $scale}] um beyond its pins, left alone"
+            if {[dict exists $slew_nets $name]} {
+                puts "eco: $name reaches [expr {$reach / $scale}] um beyond its pins, left alone"
+            }
             continue
         }
         set location [list [expr {$x / double($scale)}] [expr {$y / double($scale)}]]

@@ -1,7 +1,7 @@
 Release 2.1 layouts
 ===================
 
-Release 2.1 is a new layout of release 2.0's function with two changes: every test-mode select of the reset synchronizer is one kept multiplexer cell (commit c7c88fb), and the base layers carry 120 clusters of spare cells for fixes in metal alone (the specification, Spare cells and metal-only changes). Four full flows (``make route THREADS=8``, each in a build folder of its own) led to the layout of the release. Each was judged by sign-off's own checks on its hand-off DEF, with separate output folders.
+Release 2.1 is a new layout of release 2.0's function with two changes: every test-mode select of the reset synchronizer is one kept multiplexer cell (commit c7c88fb), and the base layers carry 120 clusters of spare cells for fixes in metal alone (the specification, Spare cells and metal-only changes). Five full flows (``make route THREADS=8``; fl21_5 is fl21_4 rerun from its repair stage) led to the layout of the release. Each was judged by sign-off's own checks on its hand-off DEF, with separate output folders.
 
 .. list-table::
    :header-rows: 1
@@ -22,9 +22,13 @@ Release 2.1 is a new layout of release 2.0's function with two changes: every te
      - tree cells fed across a macro row move to a net of their arrival on their side (commit d21abb2)
      - setup, hold, slew, load, fanout, power and IR passed, port registers within 0.5 ns; clocks failed: clock slew 249.65 ps at typical on ``u_norm.wr_data[26]`` (limit 150 ps)
      - One moved buffer had gone to a leaf net, whose ``buf_1`` then drove 521 um of wire
-   * - fl21_4, so_t21_4
+   * - fl21_4, so_t21_5
      - leaf nets take no moved tree cell (commit dca5b0c)
-     - see the release run
+     - clocks, hold, slew, load, fanout and power passed; setup failed: -0.094 ns at slow on the enable of lane 0's clock gate, 2 endpoints
+     - A net that the ECO stage routed anew went round a macro row (Setup after the ECO stage below)
+   * - fl21_5, so_t21_6
+     - the detours stage gives such a net a repeater (commit 9255c2f)
+     - clocks, setup (+0.108 ns), hold (+0.078 ns), slew, load, fanout and power (135.31 mW) passed
      - The layout of the release
 
 Entry trial
@@ -79,7 +83,25 @@ The tree stage (flow/cts.tcl) now treats cells of the tree alike. A cell whose i
    * - mean register arrival after the route stage
      - 2.607 ns
      - 2.629 ns
-     - 2.663 ns
+     - 2.663 ns (sign-off: 2.660 ns, so_t21_6)
+
+Setup after the ECO stage
+-------------------------
+
+On fl21_4 sign-off read setup -0.094 ns at slow from ``u_array.issue1_q`` to the enable of lane 0's clock gate (so_t21_5). The ECO stage on sign-off's parasitics had found 41 endpoints below zero at -0.092 ns and repaired them on estimates with 0.15 ns in hand. It resized ``max_length1108`` on that path and routed its output net anew, and the router took the net round the middle pair of macro rows:
+
+.. code-block:: text
+
+   before the ECO stage (extraction of the repair stage's layout)
+     1    0.101    0.643    0.607    4.641 ^ max_length1108/X (sg13g2_buf_1)   net9147 430 um
+     3    0.047    0.307    0.515    5.155 ^ max_length1109/X (sg13g2_buf_1)
+   slack +1.010 ns
+   after the ECO stage (extraction of the ECO stage's layout)
+     1    0.534    1.661    1.052    5.019 ^ max_length1108/X (sg13g2_buf_2)   net9147 2,075 um
+     2    0.017    0.159    1.157    6.176 ^ max_length1109/X (sg13g2_buf_1)
+   slack -0.100 ns
+
+A slew of 1.66 ns is within the limit, so the detours stage, which gave a repeater only to nets that break the slew limit, left the net alone. The stage now also takes the nets on paths that miss setup at slow, leaving out the paths from ``scan_en``, which the flow leaves free and sign-off holds at 0 in the func mode. On fl21_4's layout it put a ``buf_16`` where each of two nets turned farthest from its pins (net9147, 712 um round, and net5265, 756 um round), and sign-off read setup +0.108 ns (so_t21_6).
 
 Spare cell check
 ----------------

@@ -208,3 +208,41 @@ The saving of each change is read from the units that it touches, standard cells
      -
 
 P1 saved more than expected because the trees below the BIST gates stop as well: the lane wrappers' tree buffers fell from 2.66 to 0.79 mW. The row buffer words now take 0.08 mW at their clock pins, against 4.78 mW, and the lanes' gated groups (bank write address and data, column copy, a(i,j) and results) 1.89 mW, against 6.87 mW. The tree of the output link rose from 0.83 to 1.41 mW and the reset synchronizer's from 0.03 to 0.20 mW, which this layout's tree and its attribution to units give; the cause was not analysed further. The clock gates themselves take 0.35 mW, against 0.4 mW expected.
+
+Release 2.1
+-----------
+
+The power breakdown own check of so_release21 (``scripts/power_breakdown.py`` on the release run's hand-off netlist, typical parasitics and busy window) against pb_release20, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 2.0 (pb_release20)
+     - Release 2.1 (so_release21)
+   * - Clock-tree buffers
+     - 16.62
+     - 18.62
+   * - Clock gates
+     - 0.35
+     - 0.35
+   * - Register clock pins
+     - 22.58
+     - 22.58
+   * - Registers, rest
+     - 18.61
+     - 18.42
+   * - Combinational logic
+     - 39.15
+     - 38.91
+   * - SRAM macros
+     - 35.31
+     - 35.31
+   * - Leakage
+     - 0.02
+     - 0.02
+   * - Total
+     - 132.63
+     - 134.19
+
+The 1,320 spare cells form a unit of their own and take 0.00015 mW, all leakage: their inputs are tied and their flops' clock pins tied low. The 2.00 mW more in the clock-tree buffers comes with the new tree, which has one more level on the path to the mean register (runs/release21_layout.rst); the tree's split by unit was not analysed further.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. layout.png beside this table is the picture of release 2.0's hand-off (fl2_4, rebuilt by so_release20b) that ``make layout-picture PICTURE_DEF=build/flow/final/malatya_vpc.def PICTURE_PNG=runs/layout.png`` draws: 640 pixels wide, signal wiring hidden, each side's span of pins named inside the frame with its length in um, reduced to 32 colors. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own timing unless the row says sign-off. Area is cell area without fill, macros apart (1.222 mm2).
+One row a run that decided something. layout.png beside this table is the picture of release 2.1's hand-off (fl21_5, rebuilt by so_release21) that ``make spare-picture PICTURE_PNG=runs/layout.png`` draws: 640 pixels wide, signal wiring hidden, the flop of each of the 120 spare clusters marked, each side's span of pins named inside the frame with its length in um, reduced to 32 colors. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own timing unless the row says sign-off. Area is cell area without fill, macros apart (1.222 mm2).
 
 .. list-table::
    :header-rows: 1
@@ -466,3 +466,83 @@ One row a run that decided something. layout.png beside this table is the pictur
      - 0
      - 1.479
      - signoff_release20.rst (11 passed, 0 failed, 28 min 41 s)
+   * - fl21_1, so_trial21 (signoff --only size, structure, crossings, equiv, rtl, constrained)
+     - c7c88fb / 9-cell clusters
+     - route; 6 checks of the spares' entry
+     -
+     -
+     -
+     -
+     -
+     -
+     - release21_layout.rst (6 of 6 passed)
+   * - fl21_2, so_t21_2 (signoff --only clocks, slack, electrical, power)
+     - c7c88fb / dc52544
+     - route
+     - met (sign-off)
+     - 0
+     - met
+     -
+     -
+     -
+     - release21_layout.rst (clocks failed: port register 0.788 ns from the mean)
+   * - fl21_3, so_t21_3
+     - c7c88fb / d21abb2
+     - route
+     - +0.206 (sign-off)
+     - 0
+     - +0.077
+     -
+     -
+     -
+     - release21_layout.rst (clocks failed: clock slew 249.65 ps at typical)
+   * - fl21_4, so_t21_5
+     - c7c88fb / dca5b0c
+     - route
+     - -0.094 (sign-off)
+     - -0.153
+     - +0.078
+     -
+     - 0
+     -
+     - release21_layout.rst (2 endpoints, net rerouted round a macro row)
+   * - fl21_5, so_t21_6
+     - c7c88fb / 9255c2f
+     - route
+     - +0.108 (sign-off)
+     - 0
+     - +0.078
+     - none
+     - 0
+     - 1.496
+     - release21_layout.rst (clocks, slack, electrical and power passed)
+   * - so_drc_extra21 (signoff --only drc, main and extra rules)
+     - c7c88fb / dca5b0c
+     - GDS of fl21_4
+     -
+     -
+     -
+     -
+     - clean (862 rules)
+     -
+     - signoff_release21.rst
+   * - so_drc_extra21b (signoff --only drc, main and extra rules)
+     - c7c88fb / 9255c2f
+     - GDS of fl21_5 (geometry of the release)
+     -
+     -
+     -
+     -
+     - clean (862 rules)
+     -
+     - signoff_release21.rst
+   * - so_release21 (make signoff --release, fresh clone): release 2.1
+     - c7c88fb / 40a3ba0
+     - GDS, views, whole sign-off, own checks
+     - +0.108 (sign-off)
+     - 0
+     - +0.078
+     - none
+     - clean
+     - 1.496
+     - signoff_release21.rst

@@ -2,7 +2,7 @@
 Plan design review
 ===================
 
-The architecture plan was reviewed before any design work, with nothing but the VDSL2 vectoring requirements and the plan at hand. Concrete cases were worked through it in three passes, on ordinary operation, on limits, errors and mode changes, and on the budgets. Every fault below was shown with its failing case, and the plan was changed as stated. Rows R1 to R10 come from that review. Rows R11 to R13 come from a second review of the plan, which led to the group number, the tone tags and the error rule. Row R14 records the change of the macro rows that the first placed runs called for. Rows R18 to R22 come from a reading of the first signed-off layout and its flow. Rows R23 to R30 come from the review of release 1.1's change (a wrong register keeps the working set), which worked concrete cases through the proposed RTL, ran them in the simulator and tried mutants of the changed logic before the patch was written. Rows R31 to R34 come from a reading of release 1.0's documents and records. Rows R35 to R40 come from the review of release 2.0's power plan (the specification, Power recovery), which worked stalls at the opening of a new gate, loads that end with ``run``, BIST entry and exit, resets in mid-traffic and in test mode, scan shift and the timing of the new gate enables through the plan alone, before the RTL was committed. Rows R41 to R43 come from the layouts and the first release run of release 2.0. Rows R44 to R54 come from a review of the spare-cell plan (the specification, Spare cells and metal-only changes) before the flow change was committed, which worked five concrete late fixes through it on the clusters of the trial layout fl21_1 and the slack of so_release20b at the slow corner, with each fix's new wires added as lumped load of 0.2 fF/um.
+The architecture plan was reviewed before any design work, with nothing but the VDSL2 vectoring requirements and the plan at hand. Concrete cases were worked through it in three passes, on ordinary operation, on limits, errors and mode changes, and on the budgets. Every fault below was shown with its failing case, and the plan was changed as stated. Rows R1 to R10 come from that review. Rows R11 to R13 come from a second review of the plan, which led to the group number, the tone tags and the error rule. Row R14 records the change of the macro rows that the first placed runs called for. Rows R18 to R22 come from a reading of the first signed-off layout and its flow. Rows R23 to R30 come from the review of release 1.1's change (a wrong register keeps the working set), which worked concrete cases through the proposed RTL, ran them in the simulator and tried mutants of the changed logic before the patch was written. Rows R31 to R34 come from a reading of release 1.0's documents and records. Rows R35 to R40 come from the review of release 2.0's power plan (the specification, Power recovery), which worked stalls at the opening of a new gate, loads that end with ``run``, BIST entry and exit, resets in mid-traffic and in test mode, scan shift and the timing of the new gate enables through the plan alone, before the RTL was committed. Rows R41 to R43 come from the layouts and the first release run of release 2.0. Rows R44 to R54 come from a review of the spare-cell plan (the specification, Spare cells and metal-only changes) before the flow change was committed, which worked five concrete late fixes through it on the clusters of the trial layout fl21_1 and the slack of so_release20b at the slow corner, with each fix's new wires added as lumped load of 0.2 fF/um. Rows R55 and R56 come from the layouts of release 2.1.
 
 The last column names the run that covers each row. Layout rows name the run that closed them.
 
@@ -285,6 +285,16 @@ The last column names the run that covers each row. Layout rows name the run tha
      - The plan still carries three unfilled markers (the area share, the farthest cell and the run), and says FIXED where the floorplan sets FIRM (written as FIXED in the DEF). On fl21_1, with the nine-cell mix on the same grid, the farthest standard cell is 176.5 um from a cluster's flop, and every flop of ``u_cfg``, ``u_out_link``, ``u_in_link`` and ``u_array`` lies within 150 um, so the clusters near the bands' edges reach their logic.
      - The figures are filled in from the first run of the eight-cell mix, with its run name, before the flow change is committed.
      - Floorplan and scan targets check (spare cells) on fl21_2's hand-off DEF: 0.99% of the cell area, farthest cell 176 um; the document check fails on any unfilled marker
+   * - R55
+     - high
+     - On fl21_2 a net of the clock tree crossed the middle pair of macro rows, and the router took it 2.4 mm round the west opening: the BIST port register ``u_hub_north.addr_q[8]`` came 0.788 ns after the mean arrival at slow, over sign-off's 0.5 ns (so_t21_2). The tree stage moved registers fed across a macro row, but not cells of the tree.
+     - A tree cell fed across a macro row moves to the nearest net of its clock and polarity on its own side with room and an estimated arrival within 0.05 ns; leaf nets take no moved cell, since a leaf's small driver is sized for its own cluster (on fl21_3 one did, and a register saw 249.65 ps of clock slew at typical).
+     - Clocks check of so_release21: port registers within 0.278 ns of the mean, clock slew 65.6 ps
+   * - R56
+     - high
+     - On fl21_4 the ECO stage resized a buffer on the path from ``u_array.issue1_q`` to lane 0's clock gate enable and routed its output net anew, 2,075 um round the middle pair instead of 430 um across it. Sign-off read -0.094 ns at slow (so_t21_5). The net's slew of 1.66 ns is within the limit, so the detours stage, which took only nets over the slew limit, left it alone.
+     - The detours stage also gives a repeater to each net that goes round a macro row on a path that misses setup at slow, leaving out the paths from ``scan_en``, which the flow leaves free.
+     - Slack check of so_t21_6 and so_release21: +0.108 ns at slow
 
 The review of release 1.1's change also worked these cases through it and found them right: an error with HOLD = 1, an error at the first group start after a reset, an error on an abandoned group, an error followed by a repair under HOLD, two erroneous starts on adjacent edges, a configuration word in the cycle before the ``in_first`` beat and in the cycle after it, a word that carries ``in_first``, an error on CTRL itself with HOLD read as 0 and as 1, stalls around the group start, the first beat's combinational set path, and the ``cfg_err`` count. Where no group start meets a wrong register, release 1.1's ``vpc_cfg`` was proved equal to release 1.0's in all outputs and state, by induction on that unit alone. The first beat's set path keeps its start points, since the HOLD branch already selected the working set, and the select now comes from the parity checks through one gate level fewer.
 

@@ -2,7 +2,18 @@
 malatya-vpc integration notes
 =============================
 
-``malatya_vpc`` is one flat hard block in IHP SG13G2, with one clock and one reset. It sits between the estimation memory, whose link enters on the west edge, and the precoder, whose coefficient store takes the output link on the east edge. Its ports and their rules are specified in doc/interface.rst, and its function, floorplan and clocking in doc/plan.rst. Every figure below names the run that made it (runs/table.rst). The figures come from the layout of release 2.0 (commit 80e2d88, run so_release20b) unless they name an earlier release.
+``malatya_vpc`` is one flat hard block in IHP SG13G2, with one clock and one reset. It sits between the estimation memory, whose link enters on the west edge, and the precoder, whose coefficient store takes the output link on the east edge. Its ports and their rules are specified in doc/interface.rst, and its function, floorplan and clocking in doc/plan.rst. Every figure below names the run that made it (runs/table.rst). The figures come from the layout of release 2.1 (commit 40a3ba0, run so_release21) unless they name an earlier release.
+
+Release 2.1
+===========
+
+Release 2.1 is a new layout of release 2.0's function on the same outline, pins and clock, with spare cells in the base layers for a later fix in metal alone (doc/plan.rst, Spare cells and metal-only changes). Its one RTL change makes each test-mode select of the reset synchronizer one kept multiplexer cell (doc/plan.rst, Reset). For the chip:
+
+* Unchanged: the outline, every signal pin at release 2.0's place, layer and shape, the pin order, the TopMetal1 supply straps, the port budgets, the function at the ports, the reset, scan and the BIST protocol. ``make check-abstract`` compares release 2.1's LEF with release 2.0's committed one (kept as views/malatya_vpc_2.0.lef): the outline, pin order, pins and supply pins are equal, and only the antenna figures of 195 of the 197 pins differ. The chip's antenna check takes them from the new LEF.
+* Changed: the GDS, the netlists, the SPEF and the Liberty models. Take all of them from release 2.1's views.
+* The netlists now hold 120 spare clusters, 1,320 cells named ``spare_rNN_cNN_uK`` (a reset flop, two inverters, an AOI22, an OAI21, a NAND2, a NOR2 and a two-drive buffer) and ``spare_rNN_cNN_tieK`` (three low ties). Their inputs are on the ties, their outputs are open, and each spare flop's clock and reset pins are tied, so they load no clock tree and are in no scan chain. A chip-level netlist check, LVS or power analysis sees them as cells with no function; their leakage is part of the block's power. Keep them: they are the cells that a later metal-only fix connects.
+* The clock insertion delay rose again, by about 0.38 ns at slow and 0.18 ns at fast, because the tree built on the new floorplan has one more level (Clock and reset below). The Liberty models carry it. Balance the chip's tree to the new arrival.
+* Power over the workload's busy window is 135.31 mW at the typical corner, against 133.58 mW in release 2.0 and a goal of at most 139.0 mW. The spare cells take no dynamic power and 0.00015 mW of leakage. The power breakdown of so_release21 puts the difference in the clock-tree buffers, 18.62 against 16.62 mW in release 2.0 (pb_release20), with one more tree level; the rest of the block takes 0.4 mW less.
 
 Release 2.0
 ===========
@@ -86,7 +97,7 @@ The die is 2261.28 x 1746.36 um (3,949,009 um2), with a core of 2241.12 x 1723.6
      -
      -
 
-The LEF gives each pin's exact box. Every input pin carries its gate area (0.11 to 3.87 um2, ``clk`` the largest) and the diode area of any protection diode that the block placed on its net, and every output its diffusion area (0.71 to 2.83 um2), all taken from the cells on the pin's net and checked against the layout. Only ``bist_wdata[12]``, ``scan_in[2]`` and ``scan_in[7]`` have a diode inside the block (2.0154 um2), so the chip protects the wires that it routes to every other input by its own antenna rules. The block's own wiring passes the kit's antenna rules.
+The LEF gives each pin's exact box. Every input pin carries its gate area (0.11 to 3.87 um2, ``clk`` the largest) and the diode area of any protection diode that the block placed on its net, and every output its diffusion area (0.63 to 0.71 um2 in release 2.1's LEF), all taken from the cells on the pin's net and checked against the layout. In release 2.1 only ``bist_we``, ``scan_in[1]``, ``scan_in[5]`` and ``scan_in[7]`` have a diode inside the block (2.0154 um2; in release 2.0 other pins had them, so take the figures from the LEF of the release in use), so the chip protects the wires that it routes to every other input by its own antenna rules. The block's own wiring passes the kit's antenna rules.
 
 Signals inside the block use Metal2 to Metal5, and its supply uses the Metal1 rails, Metal5 straps over the SRAM macros and TopMetal1 straps. The LEF obstructs Metal1 to TopMetal1 over the whole block, so the chip routes over it on TopMetal2 only.
 
@@ -95,12 +106,12 @@ Power
 
 The block's supply pins are vertical TopMetal1 straps, VDD and VSS alternating, 5.0 um wide at a pitch of 100.8 um, over the whole height of the core. The chip's horizontal TopMetal2 straps cross them and join them with TopVia2 at every crossing. The macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to VDD and VSS inside the block.
 
-The specification gives the block 3% of the supply per rail for static IR drop. Over the busy window of the workload (18,119 to 43,050 ns of the workload run), at 133.58 mW at the typical corner and fed from the TopMetal1 straps, sign-off measured 0.077% (0.93 mV) on VDD and 0.149% (1.78 mV) on VSS on release 2.0's layout (so_release20b). Release 1.1 gave 0.112% and 0.129% at 154.65 mW over the same window (so_release11), as did release 1.0's layout (so_power_1p0_busy, runs/power_busy_window.rst). Over the whole workload run, which ends with a 10.5 us idle window, release 1.0 gave 0.104% and 0.095% at 104.71 mW (so_signoff4). Use the busy window's figures for the chip's budget. The chip's own drop to those straps adds to that, so the chip's grid may use the rest of its budget less the block's figure.
+The specification gives the block 3% of the supply per rail for static IR drop. Over the busy window of the workload (18,119 to 43,050 ns of the workload run), at the typical corner and fed from the TopMetal1 straps, sign-off measured 0.236% (2.83 mV) on VDD and 0.155% (1.86 mV) on VSS at 135.31 mW on release 2.1's layout (so_release21), and 0.077% (0.93 mV) and 0.149% (1.78 mV) at 133.58 mW on release 2.0's (so_release20b). Release 1.1 gave 0.112% and 0.129% at 154.65 mW over the same window (so_release11), as did release 1.0's layout (so_power_1p0_busy, runs/power_busy_window.rst). Over the whole workload run, which ends with a 10.5 us idle window, release 1.0 gave 0.104% and 0.095% at 104.71 mW (so_signoff4). Use the busy window's figures for the chip's budget. The chip's own drop to those straps adds to that, so the chip's grid may use the rest of its budget less the block's figure.
 
 Clock and reset
 ===============
 
-``clk`` runs at 132.48 MHz (7.548 ns) in the func mode and 25 MHz in the shift mode. The block has no other clock and generates none. Port budgets count from the mean clock arrival at the block's registers, so the chip balances its tree to ``clk`` with the block's insertion delay. Sign-off's clocks check measured that mean as 2.283 ns at the slow corner and 0.997 ns at the fast corner, with every port register within 0.098 ns of it (so_rec20 on release 2.0's layout; 1.989 and 0.885 ns in releases 1.0 and 1.1). The Liberty models give the arrival at a reference register near that mean with the block's 5% on-chip variation: 2.397 ns late and 2.169 ns early at the slow corner, and 1.047 ns late and 0.947 ns early at the fast corner (2.088, 1.889, 0.929 and 0.841 ns in release 1.1). The gates under the unit gates add a level to the tree, which is why the arrival rose. Inside, the SRAM macros are clocked about 0.7 ns ahead of the registers around them. That skew is planned and stays inside the block.
+``clk`` runs at 132.48 MHz (7.548 ns) in the func mode and 25 MHz in the shift mode. The block has no other clock and generates none. Port budgets count from the mean clock arrival at the block's registers, so the chip balances its tree to ``clk`` with the block's insertion delay. Sign-off's clocks check measured that mean as 2.660 ns at the slow corner and 1.178 ns at the fast corner, with every port register within 0.278 ns of it (so_release21; 2.283 and 0.997 ns in release 2.0, 1.989 and 0.885 ns in releases 1.0 and 1.1). The Liberty models give the arrival at a reference register near that mean with the block's 5% on-chip variation: 2.793 ns late and 2.527 ns early at the slow corner, and 1.237 ns late and 1.119 ns early at the fast corner (2.397, 2.169, 1.047 and 0.947 ns in release 2.0). Release 2.0's gates under the unit gates added a level to the tree, and release 2.1's tree, built on the floorplan with the spare cells, has one more, which is why the arrival rose in each. Inside, the SRAM macros are clocked about 0.7 ns ahead of the registers around them. That skew is planned and stays inside the block.
 
 .. list-table:: Port budgets of the specification, counted from the mean clock arrival
    :header-rows: 1
@@ -133,7 +144,7 @@ Output link rule
 Scan
 ====
 
-The block has eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location from ``sg13g2_sdfrbpq`` flops. In release 1.0 they held 1,110 or 1,111 flops each (so_signoff4). Release 2.0's chains passed the floorplan and scan targets check of so_release20b, and their lengths are not recorded. With ``test_mode`` = 1 every clock gate is open and the reset synchronizer is bypassed, and with ``scan_en`` = 1 the chains shift. Shift is timed at 25 MHz. Capture, with ``scan_en`` = 0 and ``test_mode`` = 1, is not timed as a mode of its own. The SRAM macros are not in the chains and are tested through BIST.
+The block has eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location from ``sg13g2_sdfrbpq`` flops. In release 2.1 they hold 1,106 or 1,107 flops each (floorplan and scan targets check of so_release21), and in release 1.0 1,110 or 1,111 (so_signoff4). Release 2.0's chains passed the same check of so_release20b, and their lengths are not recorded. The 120 spare flops are in no chain: their clock, reset and data pins are tied until a fix in metal uses them, and such a flop stays unscanned. With ``test_mode`` = 1 every clock gate is open and the reset synchronizer is bypassed, and with ``scan_en`` = 1 the chains shift. Shift is timed at 25 MHz. Capture, with ``scan_en`` = 0 and ``test_mode`` = 1, is not timed as a mode of its own. The SRAM macros are not in the chains and are tested through BIST.
 
 BIST
 ====

@@ -20,7 +20,7 @@ Release 2.0
 
 Release 2.0 is a new layout of release 1.1's function on the same outline, pins and clock. Clock gates on registers that load in few cycles, and on the BIST registers, cut the power over the workload's busy window at the typical corner from 154.65 mW in release 1.1 (so_release11) to 133.58 mW (so_release20b), against a goal of at most 139.0 mW (doc/plan.rst, Power recovery). For the chip:
 
-* Unchanged: the outline, every signal pin at release 1.1's place, layer and shape, the pin order, the TopMetal1 supply straps, the port budgets, the function at the ports, the reset and the BIST protocol. ``make check-abstract`` compares release 2.0's LEF with release 1.1's committed one (kept as views/malatya_vpc_1.1.lef): the outline, pin order, pins and supply pins are equal, and only the antenna figures of 195 of the 197 pins differ, since other cells now sit behind each pin. The chip's antenna check takes them from the new LEF.
+* Unchanged: the outline, every signal pin at release 1.1's place, layer and shape, the pin order, the TopMetal1 supply straps, the port budgets, the function at the ports, the reset and the BIST protocol. ``make check-abstract`` compares release 2.0's LEF with release 1.1's committed one (views/malatya_vpc_1.1.lef at release 2.0's commit): the outline, pin order, pins and supply pins are equal, and only the antenna figures of 195 of the 197 pins differ, since other cells now sit behind each pin. The chip's antenna check takes them from the new LEF.
 * Changed: the Liberty models (port timing, the clock insertion delay, which rose by about 0.3 ns, and power), the GDS, the netlists and the SPEF. Take all of them from release 2.0's views.
 * BIST: the BIST registers of the hubs, the joins and the SRAM wrappers now stop seven edges after ``bist_en`` falls. The protocol is unchanged: an idle cycle after each change of ``bist_en``, and the last read's data on ``bist_rdata`` as before.
 

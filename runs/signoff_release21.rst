@@ -75,6 +75,31 @@ Figures
 
 The crossing search of so_release20b ran with the entry for the reciprocal's select, so its figures are not compared here.
 
+CI dry run
+----------
+
+Commit ff21e36, on an otherwise idle machine after so_release21 had ended: 13 passed, 0 failed, in 14 minutes 10 seconds (850 s; the driver's own count 849 s). Its flow built the same hand-off DEF (5af8ad0e...).
+
+.. code-block:: text
+
+   === documents: pass (0 s)
+   === place: pass (65 s)
+   === floorplan: pass (5 s)
+   === floorplan-faults: pass (12 s)
+   === stall-hold: pass (1 s)
+   === function: pass (197 s)
+   === early: pass (115 s)
+   === model: pass (1 s)
+   === stall-late: pass (2 s)
+   === flow: pass (470 s)
+   === equiv: pass (51 s)
+   === layout-timing: pass (311 s)
+   === layout: pass (314 s)
+   wall time 849 s (14 min 9 s)
+   13 passed, 0 failed
+
+The floor is placement, the route and the layout sign-off with the router's checker (65 + 470 + 314 s). The same steps took 28 minutes 41 seconds for release 2.0 (commit 6906f6b), with the flow at 841 s against 470 s here on the same thread counts; the machine's speed was not measured apart, so the difference is not put down to the project.
+
 What the spares cost
 --------------------
 

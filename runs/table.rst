@@ -546,3 +546,13 @@ One row a run that decided something. layout.png beside this table is the pictur
      - clean
      - 1.496
      - signoff_release21.rst
+   * - CI dry run, commit ff21e36 (idle machine)
+     - c7c88fb / ff21e36
+     - route, equivalence, layout sign-off
+     - +0.108 (sign-off)
+     - 0
+     - +0.078
+     - none
+     - 0
+     - 1.496
+     - signoff_release21.rst (13 passed, 0 failed, 14 min 10 s)

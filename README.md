@@ -40,7 +40,7 @@ Figures come from so_release21 unless the row names another run. The record chec
 | Spare cells | about 1% of the synthesized cells, at most 2% of the placed cell area, every logic cell within 200 um of a spare flop | 120 clusters, 960 spare cells (1.10% of 87,305) and 360 ties; 15,019 um2, 1.00% of the placed cell area; farthest logic cell 176 um from a spare flop | none |
 | Abstract | release 2.0's outline, pins, pin order and supply pins | equal; the antenna figures of 195 pins differ | equal to release 1.1's |
 | Clock | mean register arrival, port registers near it | mean 2.660 ns at slow, 1.178 ns at fast, port registers within 0.278 ns; the models' late arrival at their reference register 2.793 ns at slow | 2.283 ns, 0.997 ns; 2.397 ns |
-| CI | within 30 minutes on an idle machine | see runs/signoff_release21.rst, CI dry run | 28 min 41 s |
+| CI | within 30 minutes on an idle machine | 14 min 10 s in a dry run of commit ff21e36 from a fresh clone with an empty HOME (13 passed, 0 failed, same hand-off DEF) | 28 min 41 s |
 
 The own checks of `make signoff` cover what sign-off does not measure: the floorplan and scan targets with the spare cells, the four-state reset, scan shift through every chain, the idle power ratio, the power breakdown, the stall hold and late-hold checks, the stall timing and the abstract against release 2.0's.
 
@@ -97,7 +97,7 @@ Records of every run that decided something are in runs/, with runs/table.rst as
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks of every landing (the test command; `.ci/run` calls it), side by side: placement, then the route beside the function checks with coverage and mutants, the model self-test, the late-hold stall check, the floorplan and scan targets, the stall hold check and early sign-off on the placed DEF; then equivalence of the final netlist with the RTL and sign-off of placement, macros, grid, routing, clocks, slack and electrical against signoff/pending |
+| `make ci` | The checks of every landing (the test command; `.ci/run` calls it), side by side: placement, then the route beside the function checks with coverage and mutants, the model self-test, the late-hold stall check, the document check, the floorplan and scan targets with the spare cells and their two faulty DEFs, the stall hold check and early sign-off on the placed DEF; then equivalence of the final netlist with the RTL and sign-off of placement, macros, grid, routing, clocks, slack and electrical against signoff/pending |
 | `make synth`, `make floorplan`, `make place` | Synthesis, floorplan on the frozen outline with release 2.0's pins, scan flops, spare cells and power grid, placement with scan chains |
 | `make cts`, `make grt`, `make route` | Clock tree, global route, detailed route, the repair stage on the route stage's extraction, the ECO stages on sign-off's parasitics, and the hand-off DEF, netlist, GDS and picture |
 | `make views` | The hand-off views, each read back |

@@ -16,6 +16,6 @@ set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # RESET
-# The reset asserts asynchronously and is released through the synchronizer, so its assertion is
-# bounded by one clock period as a plain delay (in each mode's file) and its removal is not checked.
+# The reset port is asynchronous to clk and is taken by a two-flop synchronizer, so its path is bounded
+# by one clock period as a plain delay (in each mode's file) and has no hold check.
 set_false_path -hold -from [get_ports rst_n]

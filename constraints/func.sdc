@@ -17,12 +17,14 @@ if {![info exists ::flow_test_pins_free]} {
 source [file join [file dirname [info script]] common.sdc]
 
 # RESET
-# With test_mode held at 0 the port reaches only the synchronizer's flops, whose reset pins end the
-# mission bound. Bounding every path from the port would also end it at the test-mode selects' unused
-# input, which sign-off then times like a register. In the layout flow the reset port also reaches every
-# register through the test-mode bypass, which only the shift mode uses; that spread keeps the shift
-# period as its bound, as in the shift mode.
-set_max_delay $period -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_reset_sync.meta_q* u_reset_sync.sync_q*}]
+# With test_mode held at 0 the port reaches only the data input of the synchronizer's first flop, which
+# ends the mission bound. Every assertion and release then runs on timed paths from clk edges: to the
+# link port registers through the link hold, and to the core's reset pins through the release registers.
+# Bounding every path from the port would also end it at the test-mode selects' unused input, which
+# sign-off then times like a register. In the layout flow the reset port also reaches every register
+# through the test-mode bypass, which only the shift mode uses; that spread keeps the shift period as
+# its bound, as in the shift mode.
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_reset_sync.meta_q*}]
 if {[info exists ::flow_test_pins_free]} {
     set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
 }

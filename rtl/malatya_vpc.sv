@@ -55,6 +55,7 @@ module malatya_vpc #(
 
   logic [RST_BRANCHES-1:0] rst_branch_n;
   logic run;
+  logic link_run;   // low while the link port registers hold their reset values
   logic bist_active;   // bist_en after its port register
   logic bist_clock_en;   // opens the BIST gates of the hubs, joins and wrappers
 
@@ -65,6 +66,7 @@ module malatya_vpc #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
+    .link_run     (link_run),
     .rst_branch_n (rst_branch_n)
   );
 
@@ -91,6 +93,7 @@ module malatya_vpc #(
   vpc_in_link u_in_link (
     .clk        (clk),
     .rst_n      (rst_branch_n[RST_IN_LINK]),
+    .link_run   (link_run),
     .run        (run),
     .test_mode  (test_mode),
     .bist_en    (bist_active),
@@ -114,6 +117,7 @@ module malatya_vpc #(
   vpc_cfg u_cfg (
     .clk        (clk),
     .rst_n      (rst_branch_n[RST_CFG]),
+    .link_run   (link_run),
     .run        (run),
     .test_mode  (test_mode),
     .beat_valid (beat_valid),
@@ -499,6 +503,7 @@ module malatya_vpc #(
   vpc_out_link u_out_link (
     .clk              (clk),
     .rst_n            (rst_branch_n[RST_OUT_LINK]),
+    .link_run         (link_run),
     .run              (run),
     .test_mode        (test_mode),
     .bist_en          (bist_active),
@@ -573,6 +578,15 @@ module malatya_vpc #(
   // Every core gate and every functional SRAM access waits for run. BIST uses the macros' own test ports, so it is not checked here.
   // The front-end gates also open while the core is in reset, so that registers with nonzero reset values are cleared in simulation.
   core_gates_hold: assert property (@(posedge clk) !rst_branch_n[RST_IN_LINK] || run || !(u_in_link.u_gate.enable | u_cfg.u_gate.enable | u_recip.u_gate.enable | u_norm.u_gate.enable | u_array.u_gate.enable | u_combine.u_gate.enable | u_out_link.u_core_gate.enable));
+
+  // No link output is high while the unit behind it is in reset, and in mission mode the link registers already
+  // hold their reset values at the edge before their unit's reset asserts.
+  in_link_idle_in_reset: assert property (@(posedge clk) rst_branch_n[RST_IN_LINK] || !in_ready);
+  out_link_idle_in_reset: assert property (@(posedge clk) rst_branch_n[RST_OUT_LINK] || !out_valid);
+  cfg_idle_in_reset: assert property (@(posedge clk) rst_branch_n[RST_CFG] || !cfg_err);
+  in_link_held_first: assert property (@(posedge clk) disable iff (test_mode) $fell(rst_branch_n[RST_IN_LINK]) |-> $past(!link_run));
+  out_link_held_first: assert property (@(posedge clk) disable iff (test_mode) $fell(rst_branch_n[RST_OUT_LINK]) |-> $past(!link_run));
+  cfg_held_first: assert property (@(posedge clk) disable iff (test_mode) $fell(rst_branch_n[RST_CFG]) |-> $past(!link_run));
 
   row_bank_hold: assert property (@(posedge clk) run || !(u_row_bank.a_en | u_row_bank.b_en));
 

@@ -2,6 +2,7 @@
 module vpc_cfg (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        link_run,
   input  logic        run,
   input  logic        test_mode,
   input  logic        beat_valid,
@@ -128,7 +129,7 @@ module vpc_cfg (
     if (!rst_n) begin
       cfg_err <= 1'b0;
     end else begin
-      cfg_err <= start & !registers_good;
+      cfg_err <= link_run & start & !registers_good;
     end
   end
 

@@ -2,6 +2,7 @@
 module vpc_in_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        link_run,
   input  logic        run,
   input  logic        test_mode,
   input  logic        bist_en,
@@ -86,7 +87,7 @@ module vpc_in_link (
       ready_q <= 1'b0;
     end else begin
       skid_count <= count_next;
-      ready_q <= ready_next;
+      ready_q <= ready_next & link_run;
       if (push) begin
         skid_wr <= !skid_wr;
       end

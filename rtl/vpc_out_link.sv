@@ -2,6 +2,7 @@
 module vpc_out_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        link_run,
   input  logic        run,
   input  logic        test_mode,
   input  logic        bist_en,
@@ -280,6 +281,12 @@ module vpc_out_link (
   // PORT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+      out_data <= 32'd0;
+      out_group <= 11'd0;
+    end else if (!link_run) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_last <= 1'b0;

@@ -1,41 +1,65 @@
-// Reset synchronizer with asynchronous assertion, a two-flop release and one release register per branch.
+// Reset synchronizer that takes both edges of the reset on the clock, with one release register per branch.
 module vpc_reset_sync #(
   parameter int BRANCHES = 1
 ) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                test_mode,
+  output logic                link_run,
   output logic [BRANCHES-1:0] rst_branch_n
 );
 
+  logic                test_clear_n;
   logic                meta_q;
   logic                sync_q;
+  logic                core_q;
   logic                rst_sync_n;
   logic [BRANCHES-1:0] release_q;
 
-  // RELEASE CHAIN
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // SYNCHRONIZER
+  // In mission mode the port only reaches these flops' data input, so both the assertion and the release
+  // of every reset happen on a clock edge. The clear pins take the port in test mode alone.
+  vpc_reset_mux u_test_mux (
+    .test_mode (test_mode),
+    .port_n    (rst_n),
+    .release_n (1'b1),
+    .rst_n     (test_clear_n)
+  );
+
+  always_ff @(posedge clk or negedge test_clear_n) begin
+    if (!test_clear_n) begin
       meta_q <= 1'b0;
       sync_q <= 1'b0;
+      core_q <= 1'b0;
     end else begin
-      meta_q <= 1'b1;
+      meta_q <= rst_n;
       sync_q <= meta_q;
+      core_q <= sync_q;
     end
   end
+
+  // LINK HOLD
+  // The link port registers load their reset values one edge before the core's reset asserts, so that no
+  // port output changes between edges and no transfer is taken by logic in reset. Test mode passes the port.
+  vpc_reset_mux u_link_mux (
+    .test_mode (test_mode),
+    .port_n    (rst_n),
+    .release_n (sync_q),
+    .rst_n     (link_run)
+  );
 
   // Scan drives the flops' reset pins straight from the port. Each select is one instantiated cell, so that
   // synthesis cannot merge it with the release logic and pass the port by another term in mission mode.
   vpc_reset_mux u_sync_mux (
     .test_mode (test_mode),
     .port_n    (rst_n),
-    .release_n (sync_q),
+    .release_n (core_q),
     .rst_n     (rst_sync_n)
   );
 
   // BRANCH REGISTERS
-  // Each unit takes its release from a register of its own, placed among its flops, so no reset net
-  // crosses the die in the cycle of the release. All branches release on the same edge.
+  // Each unit takes its reset from a register of its own, placed among its flops, so no reset net
+  // crosses the die in the cycle of the release. All branches assert and release on the same edge.
   for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
     always_ff @(posedge clk or negedge rst_sync_n) begin
       if (!rst_sync_n) begin

@@ -31,11 +31,11 @@ stage = "layout"
 reason = "the flops become scan flops after the floorplan and are stitched into eight chains after global placement"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
-to = ["u_reset_sync.meta_q", "u_reset_sync.sync_q"]
+to = ["u_reset_sync.meta_q"]
 modes = ["func"]
-reason = "the reset port asserts asynchronously and is released through the two-flop synchronizer; the release registers behind it take only the synchronized reset"
+reason = "the reset port is asynchronous to clk and, in mission mode, reaches only the data input of the two-flop synchronizer, so each assertion and release of the engine's resets and of the link hold follows a clock edge"
 
 # Power and the IR drop over the workload's busy window, whose ends the testbench reports.
 [power]

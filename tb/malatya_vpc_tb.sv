@@ -133,6 +133,11 @@ module malatya_vpc_tb;
   // MONITOR
   longint      cycle;
   bit          started;                   // set by the first reset, before which outputs mean nothing
+  logic [4:0]  rst_history;               // rst_n at this edge and the four edges before, newest in bit 0
+  int          low_edges;                 // edges in a row with rst_n low
+  bit          source_quiet;              // source idle until the links are held in a reset
+  bit          link_timing;               // link outputs judged against the clock edges
+  realtime     edge_time;
   int          reset_cycles;
   int          release_cycles;
   bit          await_ready;
@@ -352,7 +357,7 @@ module malatya_vpc_tb;
     if (force_valid) begin
       want = 1'b1;
     end
-    if (power_on || bypass_check) begin
+    if (power_on || bypass_check || (source_quiet && low_edges < 3)) begin
       want = 1'b0;
     end
 
@@ -442,14 +447,23 @@ module malatya_vpc_tb;
   always @(posedge clk) begin
     bit        in_transfer;
     bit        out_transfer;
+    bit        engine_clears;
+    bit        engine_held;
     int        index;
     out_beat_t want;
 
     if (!rst_n && !settling) begin
       started = 1'b1;
     end
-    in_transfer = started && rst_n && in_valid && in_ready;
-    out_transfer = started && rst_n && out_valid && out_ready;
+    rst_history = {rst_history[3:0], rst_n};
+    low_edges = rst_n ? 0 : low_edges + 1;
+
+    // In mission mode the links keep transferring at the two edges after the one that first samples rst_n
+    // low, and the core is cleared after the third. In test mode the reset acts at once.
+    engine_clears = gates_open ? !rst_n : !rst_history[2];
+    engine_held = gates_open ? !rst_n : !rst_history[3] || !rst_history[4];
+    in_transfer = started && in_valid && in_ready;
+    out_transfer = started && out_valid && out_ready;
     source_taken = in_transfer;
 
     // HANDSHAKE ACTIVITY
@@ -463,32 +477,18 @@ module malatya_vpc_tb;
     end
 
     // RESET WINDOW
+    if (started && engine_held && (in_ready || out_valid || cfg_err)) begin
+      fail($sformatf("in_ready %0b out_valid %0b cfg_err %0b while the logic behind the links is in reset", in_ready,
+                     out_valid, cfg_err));
+    end
     if (!started) begin
       release_cycles = 2;
     end else if (!rst_n) begin
-      if (reset_cycles > 0 && (in_ready || out_valid)) begin
-        fail($sformatf("in_ready %0b out_valid %0b while rst_n is low", in_ready, out_valid));
-      end
       reset_cycles++;
       release_cycles = 0;
-      await_ready = 1'b1;
-      if (out_open) begin
-        partial_groups++;
-        if (!reset_run) begin
-          fail($sformatf("group %03h cut at beat %0d", open_group, open_count));
-        end
-      end
-      out_open = 1'b0;
-      hold_check = 1'b0;
-      required.delete();
-      firsts_since_reset = 0;
-      groups_since_reset = 0;
     end else begin
       reset_cycles = 0;
       // Test mode bypasses the synchronizer, so the release takes effect at once.
-      if (release_cycles < 2 && !gates_open && (in_ready || out_valid)) begin
-        fail($sformatf("in_ready %0b out_valid %0b before the synchronized reset release", in_ready, out_valid));
-      end
       // With out_ready held high from the release, the input link is ready at the third edge in test mode.
       if (release_cycles == 2 && gates_open && !power_on && !bist_en && !in_ready) begin
         fail("in_ready still low at the third edge after a reset release in test mode, so the reset was not bypassed");
@@ -608,8 +608,25 @@ module malatya_vpc_tb;
       end
     end
 
+    // CORE CLEARED
+    // Beats taken up to this edge are dropped with their groups.
+    if (started && engine_clears) begin
+      await_ready = 1'b1;
+      if (out_open) begin
+        partial_groups++;
+        if (!reset_run) begin
+          fail($sformatf("group %03h cut at beat %0d", open_group, open_count));
+        end
+      end
+      out_open = 1'b0;
+      hold_check = 1'b0;
+      required.delete();
+      firsts_since_reset = 0;
+      groups_since_reset = 0;
+    end
+
     // CONFIGURATION ERRORS
-    if (started && rst_n && cfg_err) begin
+    if (started && cfg_err) begin
       error_pulses++;
     end
 
@@ -628,6 +645,20 @@ module malatya_vpc_tb;
 
     ready_before = out_ready;
     cycle <= cycle + 1;
+  end
+
+  // LINK OUTPUT TIMING
+  // In mission mode the link partners sample these outputs on every edge, a reset of the engine included, so
+  // each may change only in the time step of a rising edge of clk.
+  always @(posedge clk) begin
+    edge_time = $realtime;
+  end
+
+  always @(in_ready or out_valid or out_first or out_last or out_data or out_group or cfg_err) begin
+    if (link_timing && !gates_open && $realtime != edge_time) begin
+      fail($sformatf("link output changed %0.3f ns after the rising edge: in_ready %0b out_valid %0b out_first %0b out_last %0b out_group %03h out_data %08h cfg_err %0b",
+                     to_ns($realtime - edge_time), in_ready, out_valid, out_first, out_last, out_group, out_data, cfg_err));
+    end
   end
 
   // BIST MONITOR
@@ -748,7 +779,10 @@ module malatya_vpc_tb;
     if (groups_since_reset < 1) begin
       fail("no complete group between the output-side reset and the last one");
     end
+    // The source waits until the links are held, so that the group start is the first access after the release.
+    source_quiet = 1'b1;
     apply_reset(7);
+    source_quiet = 1'b0;
   endtask
 
   // BIST
@@ -985,6 +1019,11 @@ module malatya_vpc_tb;
     errors = 0;
     cycle = 0;
     started = 1'b0;
+    rst_history = 5'b0;
+    low_edges = 0;
+    source_quiet = 1'b0;
+    link_timing = 1'b0;
+    edge_time = 0;
     rst_n = 1'b1;
     in_valid = 1'b0;
     in_first = 1'b0;
@@ -1102,6 +1141,7 @@ module malatya_vpc_tb;
     rst_n = 1'b1;
     wait_cycles(5);
     settling = 1'b0;
+    link_timing = 1'b1;
     apply_reset(6);
     power_on = 1'b0;
 

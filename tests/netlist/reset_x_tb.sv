@@ -5,7 +5,7 @@ module reset_x_tb;
   localparam real PERIOD_NS = 7.548;
   localparam int  UNKNOWN_CYCLES = 3;     // clock running on the unknown state before reset
   localparam int  RESET_CYCLES = 4;
-  localparam int  SYNC_CYCLES = 2;        // release edges through the reset synchronizer
+  localparam int  SYNC_CYCLES = 3;        // release edges through the reset synchronizer
   localparam int  WATCH_CYCLES = 32;
 
   logic        clk = 1'b0;

@@ -645,7 +645,9 @@ module malatya_vpc_tb;
     end
 
     // READ DATA
-    if (bist_en && bist_reads.size() > 0 && bist_reads[0].due == 64'(cycle)) begin
+    // A read still in flight when bist_en falls is checked on its due edge, and its word must then stay on
+    // bist_rdata through the exit and the next entry until another read completes.
+    if (bist_reads.size() > 0 && bist_reads[0].due == 64'(cycle)) begin
       read = bist_reads.pop_front();
       bist_checked++;
       if (read.known && bist_rdata != read.data) begin
@@ -654,11 +656,11 @@ module malatya_vpc_tb;
       end
       bist_held = read.known;
       bist_last = bist_rdata;
-    end else if (bist_en && bist_held && bist_rdata != bist_last) begin
+    end else if (bist_held && bist_rdata != bist_last) begin
       fail($sformatf("bist_rdata changed from %08h to %08h with no read due", bist_last, bist_rdata));
       bist_held = 1'b0;
     end
-    if (!bist_en) begin
+    if (!rst_n) begin
       bist_held = 1'b0;
     end
 
@@ -867,6 +869,39 @@ module malatya_vpc_tb;
     end
   endtask
 
+  // A strobe sampled with bist_en low must do nothing. The last read before an exit keeps the BIST clock running
+  // until its data is registered, six edges after the read, so the strobe goes on that edge. Read at edge
+  // m - distance, with bist_en first sampled low at edge m.
+  task automatic bist_late_strobe(bit write, int distance, int round);
+    logic [31:0] kept;
+
+    // known words
+    kept = 32'h5A00_0000 | 32'(round);
+    bist_access(1'b1, 9, 9'h005, kept);
+    bist_access(1'b1, 8, 9'h005, ~kept);
+    bist_access(1'b1, 10, 9'h005, kept ^ 32'h00FF_0000);
+    wait_cycles(1);
+
+    // last read and exit
+    bist_access(1'b0, 10, 9'h005, 32'h0);
+    wait_cycles(distance - 1);
+    bist_en = 1'b0;
+
+    // strobe at the last edge of the BIST clock
+    wait_cycles(6 - distance);
+    bist_access(write, write ? 9 : 8, 9'h005, 32'hBEEF_0004);
+    wait_cycles(30);
+
+    // new entry and a read of word 5 of shadow bank 0
+    bist_en = 1'b1;
+    wait_cycles(12);
+    bist_access(1'b0, 9, 9'h005, 32'h0);
+    wait_cycles(8);
+    if (bist_reads.size() != 0 || !bist_held) begin
+      fail($sformatf("read after the strobe with bist_en low at distance %0d not checked", distance));
+    end
+  endtask
+
   task automatic bist_sequence();
     logic [8:0] list [BIST_WORDS];
 
@@ -894,6 +929,11 @@ module malatya_vpc_tb;
       wait_cycles(1);
     end
     sink_level = 1'b1;
+
+    // strobes after an exit
+    for (int round = 0; round < 6; round++) begin
+      bist_late_strobe(round[0] == 1'b0, 2 + round / 2, round);
+    end
 
     // hold after the last read
     bist_access(1'b0, 10, 9'h1FF, 32'h0);

@@ -86,6 +86,8 @@ module vpc_bist #(
   );
 
   // PORT REGISTERS
+  // The strobes are taken only with bist_en high. The gate stays open while the last read is in flight, and a
+  // strobe held from its last edge would reach a macro at the next entry.
   always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_sel_q <= 4'd0;
@@ -93,8 +95,8 @@ module vpc_bist #(
       port_re_q <= 1'b0;
     end else begin
       port_sel_q <= bist_sel;
-      port_we_q <= bist_we;
-      port_re_q <= bist_re;
+      port_we_q <= bist_we & bist_en;
+      port_re_q <= bist_re & bist_en;
     end
   end
 

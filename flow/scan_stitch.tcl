@@ -11,15 +11,24 @@ foreach inst [$block getInsts] {
         if {[string match $prefix.* [$inst getName]]} { lappend synchronizer $inst }
     }
 }
-set follows {}
+# The first stage feeds another synchronizer flop and is fed by none; its next stage is the flop it feeds.
+# A later flop of the same wrapper is an ordinary flop.
+set feeds {}
 set fed {}
 foreach inst $synchronizer {
     foreach other $synchronizer {
         if {[[$other findITerm D] getNet] eq [[$inst findITerm Q] getNet]} {
-            dict set follows [$inst getName] 1
+            dict set feeds [$inst getName] [$other getName]
             dict set fed [$other getName] 1
         }
     }
+}
+set follows {}
+set next {}
+dict for {name other} $feeds {
+    if {[dict exists $fed $name]} continue
+    dict set follows $name 1
+    dict set next $other 1
 }
 
 set listing [file join $::env(FLOW_OUT) scan_flops.txt]
@@ -29,7 +38,7 @@ foreach inst [$block getInsts] {
     set role flop
     if {[dict exists $follows [$inst getName]]} {
         set role sync_first
-    } elseif {[dict exists $fed [$inst getName]]} {
+    } elseif {[dict exists $next [$inst getName]]} {
         set role sync_next
     }
 

@@ -56,6 +56,7 @@ module malatya_vpc #(
   logic [RST_BRANCHES-1:0] rst_branch_n;
   logic run;
   logic link_run;   // low while the link port registers hold their reset values
+  logic link_clear_n;   // clears the link port registers in test mode
   logic bist_active;   // bist_en after its port register
   logic bist_clock_en;   // opens the BIST gates of the hubs, joins and wrappers
 
@@ -67,6 +68,7 @@ module malatya_vpc #(
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .link_run     (link_run),
+    .link_clear_n (link_clear_n),
     .rst_branch_n (rst_branch_n)
   );
 
@@ -91,43 +93,45 @@ module malatya_vpc #(
   logic [15:0] set_floor;
 
   vpc_in_link u_in_link (
-    .clk        (clk),
-    .rst_n      (rst_branch_n[RST_IN_LINK]),
-    .link_run   (link_run),
-    .run        (run),
-    .test_mode  (test_mode),
-    .bist_en    (bist_active),
-    .in_valid   (in_valid),
-    .in_first   (in_first),
-    .in_cfg     (in_cfg),
-    .in_data    (in_data),
-    .in_group   (in_group),
-    .in_ready   (in_ready),
-    .beat_valid (beat_valid),
-    .beat_cfg   (beat_cfg),
-    .beat_first (beat_first),
-    .beat_row   (beat_row),
-    .beat_col   (beat_col),
-    .beat_odd   (beat_odd),
-    .beat_group (beat_group),
-    .beat_data  (beat_data),
-    .beat_take  (beat_take)
+    .clk          (clk),
+    .rst_n        (rst_branch_n[RST_IN_LINK]),
+    .link_run     (link_run),
+    .link_clear_n (link_clear_n),
+    .run          (run),
+    .test_mode    (test_mode),
+    .bist_en      (bist_active),
+    .in_valid     (in_valid),
+    .in_first     (in_first),
+    .in_cfg       (in_cfg),
+    .in_data      (in_data),
+    .in_group     (in_group),
+    .in_ready     (in_ready),
+    .beat_valid   (beat_valid),
+    .beat_cfg     (beat_cfg),
+    .beat_first   (beat_first),
+    .beat_row     (beat_row),
+    .beat_col     (beat_col),
+    .beat_odd     (beat_odd),
+    .beat_group   (beat_group),
+    .beat_data    (beat_data),
+    .beat_take    (beat_take)
   );
 
   vpc_cfg u_cfg (
-    .clk        (clk),
-    .rst_n      (rst_branch_n[RST_CFG]),
-    .link_run   (link_run),
-    .run        (run),
-    .test_mode  (test_mode),
-    .beat_valid (beat_valid),
-    .beat_cfg   (beat_cfg),
-    .beat_first (beat_first),
-    .beat_take  (beat_take),
-    .beat_data  (beat_data),
-    .set_mask   (set_mask),
-    .set_floor  (set_floor),
-    .cfg_err    (cfg_err)
+    .clk          (clk),
+    .rst_n        (rst_branch_n[RST_CFG]),
+    .link_run     (link_run),
+    .link_clear_n (link_clear_n),
+    .run          (run),
+    .test_mode    (test_mode),
+    .beat_valid   (beat_valid),
+    .beat_cfg     (beat_cfg),
+    .beat_first   (beat_first),
+    .beat_take    (beat_take),
+    .beat_data    (beat_data),
+    .set_mask     (set_mask),
+    .set_floor    (set_floor),
+    .cfg_err      (cfg_err)
   );
 
   // RECIPROCAL AND NORMALIZER
@@ -504,6 +508,7 @@ module malatya_vpc #(
     .clk              (clk),
     .rst_n            (rst_branch_n[RST_OUT_LINK]),
     .link_run         (link_run),
+    .link_clear_n     (link_clear_n),
     .run              (run),
     .test_mode        (test_mode),
     .bist_en          (bist_active),
@@ -579,14 +584,16 @@ module malatya_vpc #(
   // The front-end gates also open while the core is in reset, so that registers with nonzero reset values are cleared in simulation.
   core_gates_hold: assert property (@(posedge clk) !rst_branch_n[RST_IN_LINK] || run || !(u_in_link.u_gate.enable | u_cfg.u_gate.enable | u_recip.u_gate.enable | u_norm.u_gate.enable | u_array.u_gate.enable | u_combine.u_gate.enable | u_out_link.u_core_gate.enable));
 
-  // No link output is high while the unit behind it is in reset, and in mission mode the link registers already
-  // hold their reset values at the edge before their unit's reset asserts.
+  // No link output is high while the unit behind it is in reset. In mission mode the link hold comes one edge
+  // before the unit's reset and lasts while it is asserted.
   in_link_idle_in_reset: assert property (@(posedge clk) rst_branch_n[RST_IN_LINK] || !in_ready);
   out_link_idle_in_reset: assert property (@(posedge clk) rst_branch_n[RST_OUT_LINK] || !out_valid);
   cfg_idle_in_reset: assert property (@(posedge clk) rst_branch_n[RST_CFG] || !cfg_err);
   in_link_held_first: assert property (@(posedge clk) disable iff (test_mode) $fell(rst_branch_n[RST_IN_LINK]) |-> $past(!link_run));
   out_link_held_first: assert property (@(posedge clk) disable iff (test_mode) $fell(rst_branch_n[RST_OUT_LINK]) |-> $past(!link_run));
   cfg_held_first: assert property (@(posedge clk) disable iff (test_mode) $fell(rst_branch_n[RST_CFG]) |-> $past(!link_run));
+  link_held_in_reset: assert property (@(posedge clk) disable iff (test_mode)
+    !(rst_branch_n[RST_IN_LINK] & rst_branch_n[RST_CFG] & rst_branch_n[RST_OUT_LINK]) |-> !link_run);
 
   row_bank_hold: assert property (@(posedge clk) run || !(u_row_bank.a_en | u_row_bank.b_en));
 

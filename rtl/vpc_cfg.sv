@@ -3,6 +3,7 @@ module vpc_cfg (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        link_run,
+  input  logic        link_clear_n,
   input  logic        run,
   input  logic        test_mode,
   input  logic        beat_valid,
@@ -125,8 +126,8 @@ module vpc_cfg (
   assign set_floor = first_beat ? start_floor : work_floor_q;
 
   // ERROR PULSE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge link_clear_n) begin
+    if (!link_clear_n) begin
       cfg_err <= 1'b0;
     end else begin
       cfg_err <= link_run & start & !registers_good;

@@ -3,6 +3,7 @@ module vpc_in_link (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        link_run,
+  input  logic        link_clear_n,
   input  logic        run,
   input  logic        test_mode,
   input  logic        bist_en,
@@ -84,10 +85,8 @@ module vpc_in_link (
       skid_count <= 2'd0;
       skid_rd <= 1'b0;
       skid_wr <= 1'b0;
-      ready_q <= 1'b0;
     end else begin
       skid_count <= count_next;
-      ready_q <= ready_next & link_run;
       if (push) begin
         skid_wr <= !skid_wr;
       end
@@ -100,6 +99,16 @@ module vpc_in_link (
   always_ff @(posedge clk) begin
     if (push) begin
       skid_word[skid_wr] <= port_word;
+    end
+  end
+
+  // READY REGISTER
+  // The link hold clears in_ready on a clock edge, while the unit behind it is reset.
+  always_ff @(posedge clk or negedge link_clear_n) begin
+    if (!link_clear_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next & link_run;
     end
   end
 

@@ -3,6 +3,7 @@ module vpc_out_link (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        link_run,
+  input  logic        link_clear_n,
   input  logic        run,
   input  logic        test_mode,
   input  logic        bist_en,
@@ -279,8 +280,9 @@ module vpc_out_link (
   end
 
   // PORT REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The link hold clears these on a clock edge, while the unit behind them is reset.
+  always_ff @(posedge clk or negedge link_clear_n) begin
+    if (!link_clear_n) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_last <= 1'b0;

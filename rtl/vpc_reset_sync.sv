@@ -6,6 +6,7 @@ module vpc_reset_sync #(
   input  logic                rst_n,
   input  logic                test_mode,
   output logic                link_run,
+  output logic                link_clear_n,
   output logic [BRANCHES-1:0] rst_branch_n
 );
 
@@ -13,6 +14,8 @@ module vpc_reset_sync #(
   logic                meta_q;
   logic                sync_q;
   logic                core_q;
+  logic                link_q;
+  logic                hold_n;
   logic                rst_sync_n;
   logic [BRANCHES-1:0] release_q;
 
@@ -31,20 +34,27 @@ module vpc_reset_sync #(
       meta_q <= 1'b0;
       sync_q <= 1'b0;
       core_q <= 1'b0;
+      link_q <= 1'b0;
     end else begin
       meta_q <= rst_n;
       sync_q <= meta_q;
       core_q <= sync_q;
+      link_q <= core_q;
     end
   end
 
   // LINK HOLD
-  // The link port registers load their reset values one edge before the core's reset asserts, so that no
-  // port output changes between edges and no transfer is taken by logic in reset. Test mode passes the port.
+  // The link port registers have no reset in mission mode. They load their reset values from one edge
+  // before the core's reset asserts until the edge at which the core is released, however short the
+  // reset, so every port output changes on a clock edge and no transfer is taken by logic in reset.
+  // Test mode passes the port, and clears them through link_clear_n.
+  assign hold_n = sync_q & core_q & link_q;
+  assign link_clear_n = test_clear_n;
+
   vpc_reset_mux u_link_mux (
     .test_mode (test_mode),
     .port_n    (rst_n),
-    .release_n (sync_q),
+    .release_n (hold_n),
     .rst_n     (link_run)
   );
 

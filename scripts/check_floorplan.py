@@ -335,15 +335,21 @@ def main():
         lengths.append(length)
         ends.append(last)
 
-    # No chain ends on a synchronizer's first stage, and that stage feeds nothing but its next stage.
+    # No chain ends on a synchronizer's first stage, and that stage feeds nothing but its next stage. The
+    # first stage feeds another flop of the synchronizer and is fed by none; later stages are ordinary flops.
     for prefix in config["synchronizers"]:
         stages = [name for name in flops if name.startswith(prefix + ".")]
         if not stages:
             chain_faults.append(f"no synchronizer flops under {prefix}")
-        for name in stages:
-            readers = {(inst, pin) for inst, pin in sinks(loads.get((name, "Q"), "")) if inst != name}
-            if not any(inst in stages and pin == "D" for inst, pin in readers):
-                continue
+        readers_of = {name: {(inst, pin) for inst, pin in sinks(loads.get((name, "Q"), "")) if inst != name}
+                      for name in stages}
+        fed = {inst for name in stages for inst, pin in readers_of[name] if inst in stages and pin == "D"}
+        firsts = [name for name in stages
+                  if name not in fed and any(inst in stages and pin == "D" for inst, pin in readers_of[name])]
+        if stages and not firsts:
+            chain_faults.append(f"no first stage found under {prefix}")
+        for name in firsts:
+            readers = readers_of[name]
             if name in ends:
                 chain_faults.append(f"a chain ends on the synchronizer's first stage {name}")
             if len({inst for inst, _ in readers}) != 1:

@@ -133,7 +133,7 @@ module malatya_vpc_tb;
   // MONITOR
   longint      cycle;
   bit          started;                   // set by the first reset, before which outputs mean nothing
-  logic [4:0]  rst_history;               // rst_n at this edge and the four edges before, newest in bit 0
+  logic [5:0]  rst_history;               // rst_n at this edge and the five edges before, newest in bit 0
   int          low_edges;                 // edges in a row with rst_n low
   bit          source_quiet;              // source idle until the links are held in a reset
   bit          link_timing;               // link outputs judged against the clock edges
@@ -455,13 +455,14 @@ module malatya_vpc_tb;
     if (!rst_n && !settling) begin
       started = 1'b1;
     end
-    rst_history = {rst_history[3:0], rst_n};
+    rst_history = {rst_history[4:0], rst_n};
     low_edges = rst_n ? 0 : low_edges + 1;
 
     // In mission mode the links keep transferring at the two edges after the one that first samples rst_n
-    // low, and the core is cleared after the third. In test mode the reset acts at once.
+    // low, and the core is cleared after the third. The link outputs stay low until the core is released,
+    // three edges after the last edge that samples rst_n low. In test mode the reset acts at once.
     engine_clears = gates_open ? !rst_n : !rst_history[2];
-    engine_held = gates_open ? !rst_n : !rst_history[3] || !rst_history[4];
+    engine_held = gates_open ? !rst_n : !rst_history[3] || !rst_history[4] || !rst_history[5];
     in_transfer = started && in_valid && in_ready;
     out_transfer = started && out_valid && out_ready;
     source_taken = in_transfer;
@@ -747,7 +748,7 @@ module malatya_vpc_tb;
       end
     end
     $display("INFO %s: reset at input beat %0d", run_name, source_index);
-    apply_reset(4);
+    apply_reset(2);
 
     // mid-group on the output, after one complete group
     limit = 0;
@@ -761,7 +762,7 @@ module malatya_vpc_tb;
     end
     $display("INFO %s: reset at output beat %0d of group %03h, input beat %0d", run_name, open_count, open_group,
              source_index);
-    apply_reset(2);
+    apply_reset(1);
 
     // just before a group start, so that the first access after the release is in_first
     // Wait for a complete group after the output-side reset, which shows that the cut group's remaining beats
@@ -1059,7 +1060,7 @@ module malatya_vpc_tb;
     errors = 0;
     cycle = 0;
     started = 1'b0;
-    rst_history = 5'b0;
+    rst_history = 6'b0;
     low_edges = 0;
     source_quiet = 1'b0;
     link_timing = 1'b0;

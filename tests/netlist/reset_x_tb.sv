@@ -1,15 +1,15 @@
-// Four-state reset bench that requires known control outputs after the synchronized release.
+// Four-state reset bench that requires known control outputs from the third edge of a power-up reset on.
 `timescale 1ns / 1ps
 module reset_x_tb;
 
   localparam real PERIOD_NS = 7.548;
-  localparam int  UNKNOWN_CYCLES = 3;     // clock running on the unknown state before reset
-  localparam int  RESET_CYCLES = 4;
+  localparam int  HELD_EDGES = 3;         // edges with rst_n low before the link outputs are held
+  localparam int  RESET_CYCLES = 4;       // further cycles in reset
   localparam int  SYNC_CYCLES = 3;        // release edges through the reset synchronizer
   localparam int  WATCH_CYCLES = 32;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b1;
+  logic        rst_n = 1'b0;
   logic [7:0]  scan_out;
   logic        in_ready;
   logic        out_valid;
@@ -54,7 +54,8 @@ module reset_x_tb;
   );
 
   // CONTROL OUTPUTS
-  task automatic sample(int cycle);
+  // In reset only the link outputs are judged, since a chain may end on a register that reset does not clear.
+  task automatic sample(int cycle, bit chains);
     string unknown;
     unknown = "";
     if ($isunknown(in_ready))  unknown = {unknown, " in_ready"};
@@ -62,26 +63,29 @@ module reset_x_tb;
     if ($isunknown(out_first)) unknown = {unknown, " out_first"};
     if ($isunknown(out_last))  unknown = {unknown, " out_last"};
     if ($isunknown(cfg_err))   unknown = {unknown, " cfg_err"};
-    for (int chain = 0; chain < 8; chain++) begin
+    for (int chain = 0; chain < 8 && chains; chain++) begin
       if ($isunknown(scan_out[chain])) unknown = {unknown, $sformatf(" scan_out[%0d]", chain)};
     end
     if (unknown != "") begin
       unknown_samples++;
-      $display("RESET_X cycle %0d after release: unknown%s", cycle, unknown);
+      $display("RESET_X cycle %0d from the release: unknown%s", cycle, unknown);
     end
   endtask
 
   // SEQUENCE
-  // rst_n changes a quarter period after a falling edge, away from both clock edges.
+  // The clock starts on the unknown state with rst_n low, as at power-up. rst_n rises a quarter period after
+  // a falling edge, away from both clock edges.
   initial begin
-    repeat (UNKNOWN_CYCLES) @(negedge clk);
-    #(PERIOD_NS / 4.0) rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(negedge clk);
+    repeat (HELD_EDGES) @(posedge clk);
+    for (int cycle = 0; cycle < RESET_CYCLES; cycle++) begin
+      @(negedge clk);
+      sample(cycle - RESET_CYCLES, 1'b0);
+    end
     #(PERIOD_NS / 4.0) rst_n = 1'b1;
     repeat (SYNC_CYCLES) @(posedge clk);
     for (int cycle = 0; cycle < WATCH_CYCLES; cycle++) begin
       @(negedge clk);
-      sample(cycle + SYNC_CYCLES);
+      sample(cycle + SYNC_CYCLES, 1'b1);
     end
     $display("RESET_X in_ready %b out_valid %b out_first %b out_last %b cfg_err %b scan_out %b",
              in_ready, out_valid, out_first, out_last, cfg_err, scan_out);

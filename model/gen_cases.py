@@ -206,17 +206,17 @@ def config():
     case.group(0x014, tones(), inserts={511: [case.config(LINE_EN, 0xFFFF)]}, expect=(0x7FFE, 0x0040))
     case.group(0x015, tones(), expect=(0xFFFF, 0x0040))
 
-    # A wrong register keeps the working set from the first beat on, first a mask without line 0 and then
-    # the high floor. Every word stands right before an in_first beat.
+    # A wrong register gives its group the reset values from the first beat on, while the working set has
+    # first a mask without line 0 and then the high floor. Every word stands right before an in_first beat.
     case.write_config(LINE_EN, 0xFFFE)
     case.write_config(POWER_FLOOR, 0x0800)
     case.group(0x016, tones(), expect=(0xFFFE, 0x0800))
     case.write_config(LINE_EN, 0x0001, good=False)
-    case.group(0x017, tones(), expect=(0xFFFE, 0x0800))
+    case.group(0x017, tones(), expect=RESET_SET)
     case.write_config(LINE_EN, 0xEFFF)
     case.group(0x018, tones(), expect=(0xEFFF, 0x0800))
     case.write_config(POWER_FLOOR, 0x0040, good=False)
-    case.group(0x019, tones(), expect=(0xEFFF, 0x0800))
+    case.group(0x019, tones(), expect=RESET_SET)
     case.write_config(POWER_FLOOR, 0x0040)
     case.group(0x01A, tones(), expect=(0xEFFF, 0x0040))
     case.write(row_sensitive=True, first_sensitive=True, errors=2)
@@ -248,35 +248,35 @@ def parity():
 
     # hold with an error, then a repair under hold
     case.write_config(POWER_FLOOR, 0x0100, good=False)
-    case.group(0x102, tones(), expect=(0x00FF, 0x0040))
+    case.group(0x102, tones(), expect=RESET_SET)
     case.write_config(POWER_FLOOR, 0x0100)
     case.group(0x103, tones(), expect=(0x00FF, 0x0040))
 
     # no hold, error stays until rewritten
     case.write_config(CTRL, 0x0002)
     case.write_config(LINE_EN, 0xF0F0, good=False)
-    case.group(0x104, tones(), expect=(0x00FF, 0x0040))
-    case.group(0x105, tones(), expect=(0x00FF, 0x0040))
+    case.group(0x104, tones(), expect=RESET_SET)
+    case.group(0x105, tones(), expect=RESET_SET)
     case.write_config(LINE_EN, 0xF0F0)
 
     # CTRL is wrong while HOLD reads 0, and LINE_EN and POWER_FLOOR are right and differ from the working
     # set, so a set choice that left CTRL's parity out would take them.
     case.write_config(CTRL, 0x0000, good=False)
-    case.group(0x10D, tones(), expect=(0x00FF, 0x0040))
+    case.group(0x10D, tones(), expect=RESET_SET)
 
     # Bit 0 of this word matches the parity bit, but the unstored bit 1 makes the word wrong.
     case.write_config(CTRL, 0x0003, good=False)
-    case.group(0x106, tones(), expect=(0x00FF, 0x0040))
+    case.group(0x106, tones(), expect=RESET_SET)
     case.write_config(CTRL, 0x0000)
     case.group(0x107, tones(), expect=(0xF0F0, 0x0100))
 
-    # An abandoned group takes its set at its start, and the erroneous starts after it keep that set,
-    # abandoned ones too. The last two in_first beats follow each other.
+    # A register goes wrong inside an abandoned group, and erroneous starts follow, two of them abandoned.
+    # The last two in_first beats follow each other.
     case.write_config(LINE_EN, 0xBFFD)
     case.group(0x108, tones(), count=300, inserts={100: [case.config(POWER_FLOOR, 0x0400, good=False)]})
     case.group(0x109, tones(), count=200)
     case.group(0x10A, tones(), count=1)
-    case.group(0x10B, tones(), expect=(0xBFFD, 0x0100))
+    case.group(0x10B, tones(), expect=RESET_SET)
     case.write_config(POWER_FLOOR, 0x0040)
     case.group(0x10C, tones(), expect=(0xBFFD, 0x0040))
     case.write(row_sensitive=True, first_sensitive=True, errors=9)

@@ -152,7 +152,7 @@ beats += config(CTRL, 0x0000) + group(4, 1)
 released, errors = run_stream(beats)
 assert errors == 1, f"{errors} parity errors"
 assert released[0][1] == expected(0, 0x00FF)
-assert released[1][1] == expected(1, 0x00FF), "error group did not keep the working set"
+assert released[1][1] == expected(1, *RESET_SET), "error group under HOLD did not take the reset values"
 assert released[2][1] == expected(0, 0x00FF), "error changed the held working set"
 assert released[3][1] == expected(1, 0x00FF, 0x0100)
 
@@ -165,15 +165,18 @@ assert released[0][1] == expected(0, *RESET_SET), "error before the first correc
 assert released[1][1] == expected(1, *RESET_SET)
 assert released[2][1] == expected(0, 0x0F0F)
 
-# An error without hold keeps the set of the last correct start, an abandoned group's too.
+# Errors without hold give their groups the reset values, and a held start after them still finds the set
+# that an abandoned group loaded.
 beats = config(LINE_EN, 0x3C3C) + config(POWER_FLOOR, 0x0200) + group(1, 0, 100)
-beats += config(POWER_FLOOR, 0x0800, False) + group(2, 1) + group(3, 0)
-beats += config(POWER_FLOOR, 0x0800) + group(4, 1)
+beats += config(LINE_EN, 0x0FF0, False) + group(2, 1) + group(3, 0)
+beats += config(CTRL, 0x0001) + config(LINE_EN, 0x0FF0) + group(4, 1)
+beats += config(CTRL, 0x0000) + group(5, 0)
 released, errors = run_stream(beats)
-assert [number for number, _ in released] == [2, 3, 4] and errors == 2
-assert released[0][1] == expected(1, 0x3C3C, 0x0200), "error without hold left the working set"
-assert released[1][1] == expected(0, 0x3C3C, 0x0200)
-assert released[2][1] == expected(1, 0x3C3C, 0x0800)
+assert [number for number, _ in released] == [2, 3, 4, 5] and errors == 2
+assert released[0][1] == expected(1, *RESET_SET), "error without hold did not take the reset values"
+assert released[1][1] == expected(0, *RESET_SET)
+assert released[2][1] == expected(1, 0x3C3C, 0x0200), "errors changed the working set"
+assert released[3][1] == expected(0, 0x0FF0, 0x0200)
 
 beats = [(1, 0, 0, (CTRL << 30) | (1 << 16) | 0x0003)] + group(1, 0)
 released, errors = run_stream(beats)

@@ -162,12 +162,15 @@ def run_stream(beats):
         if first:
             good = all(parity_of(value) == parity for value, parity in registers)
 
-            # A wrong register keeps the working set, as HOLD does.
+            # A wrong register gives this group the reset values and leaves the working set as it was.
             if good and not registers[CTRL][0]:
                 working = (registers[LINE_EN][0], registers[POWER_FLOOR][0])
-            if not good:
+            if good:
+                group_set = working
+            else:
+                group_set = RESET_SET
                 errors += 1
-            current = (group & 0x7FF, working, [])
+            current = (group & 0x7FF, group_set, [])
         elif current is None:
             continue
 

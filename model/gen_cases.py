@@ -109,6 +109,7 @@ class Case:
 
     # The intended set of each released group is checked against the model, and a change of set
     # must alter row 15 of the odd tone before it, so that a set applied one row early is caught.
+    # Where neither set enables line 15, row 15 is the identity row under both, and an early set is harmless.
     # Row 0 of the even tone is scaled on the group's first beat, with a set that the first beat
     # selects for itself. With first_sensitive, that row must show the reset values and the set of
     # the group before wherever they differ from the group's own.
@@ -127,7 +128,7 @@ class Case:
                         f"{self.name}: group {number:03x} is blind to set {other[0]:04x} {other[1]:04x} on its first beat"
             if row_sensitive and index + 1 < len(released):
                 following = self.sets[index + 1]
-                if following is not None and following != mask_floor:
+                if following is not None and following != mask_floor and (mask_floor[0] | following[0]) & 0x8000:
                     row = slice(TONE_BEATS - LINES, TONE_BEATS)
                     early = tone_coefficients(odd, *following)[row]
                     assert early != words[TONE_BEATS:][row], f"{self.name}: row 15 of group {number} is blind"
@@ -234,13 +235,22 @@ def parity():
         odd[15][15] = (quantize(-0.036), quantize(0.027))
         return even, odd
 
-    # Error before the first correct start, while the working set holds the reset values. Row 0 of the even
-    # tone has a diagonal of 0.02 here, below the reset floor, so that the reset floor shows too.
-    even, odd = tones()
-    even[0][0] = (quantize(0.012), quantize(-0.016))
-    assert tone_coefficients(even, 0xFFFF, 0x0000) != tone_coefficients(even, *RESET_SET)
+    # Row 0 of the even tone gets a diagonal of 0.02 instead, below every floor here, so that row 0 shows the
+    # floor as well as the mask.
+    def low_tones():
+        even, odd = tones()
+        even[0][0] = (quantize(0.012), quantize(-0.016))
+        assert tone_coefficients(even, 0xFFFF, 0x0000) != tone_coefficients(even, *RESET_SET)
+        return even, odd
+
+    # HOLD at the first start after reset, which gives the reset values from the working set
+    case.write_config(CTRL, 0x0001)
+    case.group(0x0EF, low_tones(), expect=RESET_SET)
+    case.write_config(CTRL, 0x0000)
+
+    # error while the working set holds the reset values
     case.write_config(LINE_EN, 0x0FF0, good=False)
-    case.group(0x0F0, (even, odd), expect=RESET_SET)
+    case.group(0x0F0, low_tones(), expect=RESET_SET)
     case.write_config(LINE_EN, 0x00FF)
     case.group(0x100, tones(), expect=(0x00FF, 0x0040))
     case.write_config(CTRL, 0x0001)
@@ -279,7 +289,38 @@ def parity():
     case.group(0x10B, tones(), expect=RESET_SET)
     case.write_config(POWER_FLOOR, 0x0040)
     case.group(0x10C, tones(), expect=(0xBFFD, 0x0040))
-    case.write(row_sensitive=True, first_sensitive=True, errors=9)
+
+    # The error groups below come out differently under the reset values and under the working set
+    # (0x00FF, 0x0400) in most beats, since lines 8 to 15 and the floor of row 0 both change.
+    def low_tones_apart(working):
+        even, odd = low_tones()
+        reset_words = tone_coefficients(even, *RESET_SET) + tone_coefficients(odd, *RESET_SET)
+        working_words = tone_coefficients(even, *working) + tone_coefficients(odd, *working)
+        apart = sum(1 for reset_word, working_word in zip(reset_words, working_words) if reset_word != working_word)
+        assert apart >= 480, f"parity: only {apart} beats tell the reset values from {working}"
+        return even, odd
+
+    # error without hold after a correct set
+    case.write_config(LINE_EN, 0x00FF)
+    case.write_config(POWER_FLOOR, 0x0400)
+    case.write_config(CTRL, 0x0000)
+    case.group(0x001, low_tones(), expect=(0x00FF, 0x0400))
+    case.write_config(POWER_FLOOR, 0x0400, good=False)
+    case.group(0x002, low_tones_apart((0x00FF, 0x0400)), expect=RESET_SET)
+
+    # error under hold, a repair under hold that still uses the held set, then a release of the hold
+    case.write_config(LINE_EN, 0x00FF)
+    case.write_config(POWER_FLOOR, 0x0400)
+    case.write_config(CTRL, 0x0000)
+    case.group(0x011, low_tones(), expect=(0x00FF, 0x0400))
+    case.write_config(CTRL, 0x0001)
+    case.write_config(POWER_FLOOR, 0x0800, good=False)
+    case.group(0x012, low_tones_apart((0x00FF, 0x0400)), expect=RESET_SET)
+    case.write_config(POWER_FLOOR, 0x0800)
+    case.group(0x013, low_tones(), expect=(0x00FF, 0x0400))
+    case.write_config(CTRL, 0x0000)
+    case.group(0x014, low_tones(), expect=(0x00FF, 0x0800))
+    case.write(row_sensitive=True, first_sensitive=True, errors=11)
 
 
 def mask():

@@ -618,7 +618,7 @@ module malatya_vpc #(
 
   cfg_holds: assert property (@(posedge clk) disable iff (!rst_branch_n[RST_CFG]) !u_stall.ready_q |=> $stable({
     u_cfg.line_en_q, u_cfg.line_en_parity_q, u_cfg.floor_q, u_cfg.floor_parity_q, u_cfg.hold_q, u_cfg.hold_parity_q,
-    u_cfg.work_mask_q, u_cfg.work_floor_q}));
+    u_cfg.work_mask_q, u_cfg.work_floor_q, u_cfg.error_group_q}));
 
   recip_holds: assert property (@(posedge clk) disable iff (!rst_branch_n[RST_RECIP]) !u_stall.ready_q |=> $stable({
     u_recip.valid_q, u_recip.tag_q,

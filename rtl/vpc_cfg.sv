@@ -90,21 +90,24 @@ module vpc_cfg (
   // GROUP SET
   logic [15:0] work_mask_q;
   logic [15:0] work_floor_q;
+  logic        error_group_q;             // group started with a wrong register
   logic [15:0] start_mask;
   logic [15:0] start_floor;
-
-  // A wrong register or HOLD keeps the working set.
-  logic take_registers;
+  logic        take_registers;
 
   assign take_registers = registers_good & !hold_q;
 
+  // A wrong register gives the group the reset values and leaves the working set as it is.
   always_comb begin
-    if (take_registers) begin
-      start_mask = line_en_q;
-      start_floor = floor_q;
-    end else begin
+    if (!registers_good) begin
+      start_mask = MASK_RESET;
+      start_floor = FLOOR_RESET;
+    end else if (hold_q) begin
       start_mask = work_mask_q;
       start_floor = work_floor_q;
+    end else begin
+      start_mask = line_en_q;
+      start_floor = floor_q;
     end
   end
 
@@ -112,16 +115,34 @@ module vpc_cfg (
     if (!rst_n) begin
       work_mask_q <= MASK_RESET;
       work_floor_q <= FLOOR_RESET;
-    end else if (start) begin
-      work_mask_q <= start_mask;
-      work_floor_q <= start_floor;
+    end else if (start & take_registers) begin
+      work_mask_q <= line_en_q;
+      work_floor_q <= floor_q;
     end
   end
 
-  // The working set is the group's set from the edge after its start, and the first beat already uses the
-  // set taken at that start.
-  assign set_mask = first_beat ? start_mask : work_mask_q;
-  assign set_floor = first_beat ? start_floor : work_floor_q;
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_group_q <= 1'b0;
+    end else if (start) begin
+      error_group_q <= !registers_good;
+    end
+  end
+
+  // The first beat uses the set selected at its own start, and the rows after it use the working set or, after
+  // an erroneous start, the reset values.
+  always_comb begin
+    if (first_beat) begin
+      set_mask = start_mask;
+      set_floor = start_floor;
+    end else if (error_group_q) begin
+      set_mask = MASK_RESET;
+      set_floor = FLOOR_RESET;
+    end else begin
+      set_mask = work_mask_q;
+      set_floor = work_floor_q;
+    end
+  end
 
   // ERROR PULSE
   always_ff @(posedge clk or negedge rst_n) begin

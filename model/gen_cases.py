@@ -320,7 +320,15 @@ def parity():
     case.group(0x013, low_tones(), expect=(0x00FF, 0x0400))
     case.write_config(CTRL, 0x0000)
     case.group(0x014, low_tones(), expect=(0x00FF, 0x0800))
-    case.write(row_sensitive=True, first_sensitive=True, errors=11)
+
+    # A wrong LINE_EN that differs from the working set, without hold, must not enter the working set, which
+    # only a held start can show.
+    case.write_config(LINE_EN, 0x0FF0, good=False)
+    case.group(0x015, low_tones(), expect=RESET_SET)
+    case.write_config(CTRL, 0x0001)
+    case.write_config(LINE_EN, 0x0FF0)
+    case.group(0x016, low_tones(), expect=(0x00FF, 0x0800))
+    case.write(row_sensitive=True, first_sensitive=True, errors=12)
 
 
 def mask():

@@ -322,11 +322,13 @@ def parity():
     case.group(0x014, low_tones(), expect=(0x00FF, 0x0800))
 
     # A wrong LINE_EN that differs from the working set, without hold, must not enter the working set, which
-    # only a held start can show.
+    # only a held start can show. The error group keeps the reset values through a repair inside it. A second
+    # word follows the repair, because a set that wrongly followed the registers would see them correct only
+    # on a later edge.
+    repair = {300: [case.config(LINE_EN, 0x0FF0), case.config(POWER_FLOOR, 0x0800)]}
     case.write_config(LINE_EN, 0x0FF0, good=False)
-    case.group(0x015, low_tones(), expect=RESET_SET)
+    case.group(0x015, low_tones(), inserts=repair, expect=RESET_SET)
     case.write_config(CTRL, 0x0001)
-    case.write_config(LINE_EN, 0x0FF0)
     case.group(0x016, low_tones(), expect=(0x00FF, 0x0800))
     case.write(row_sensitive=True, first_sensitive=True, errors=12)
 

@@ -109,6 +109,7 @@ class Case:
 
     # The intended set of each released group is checked against the model, and a change of set
     # must alter row 15 of the odd tone before it, so that a set applied one row early is caught.
+    # Where neither set enables line 15, row 15 is the identity row under both, and an early set is harmless.
     # Row 0 of the even tone is scaled on the group's first beat, with a set that the first beat
     # selects for itself. With first_sensitive, that row must show the reset values and the set of
     # the group before wherever they differ from the group's own.
@@ -127,7 +128,7 @@ class Case:
                         f"{self.name}: group {number:03x} is blind to set {other[0]:04x} {other[1]:04x} on its first beat"
             if row_sensitive and index + 1 < len(released):
                 following = self.sets[index + 1]
-                if following is not None and following != mask_floor:
+                if following is not None and following != mask_floor and (mask_floor[0] | following[0]) & 0x8000:
                     row = slice(TONE_BEATS - LINES, TONE_BEATS)
                     early = tone_coefficients(odd, *following)[row]
                     assert early != words[TONE_BEATS:][row], f"{self.name}: row 15 of group {number} is blind"
@@ -206,17 +207,17 @@ def config():
     case.group(0x014, tones(), inserts={511: [case.config(LINE_EN, 0xFFFF)]}, expect=(0x7FFE, 0x0040))
     case.group(0x015, tones(), expect=(0xFFFF, 0x0040))
 
-    # A wrong register keeps the working set from the first beat on, first a mask without line 0 and then
-    # the high floor. Every word stands right before an in_first beat.
+    # A wrong register gives its group the reset values from the first beat on, while the working set has
+    # first a mask without line 0 and then the high floor. Every word stands right before an in_first beat.
     case.write_config(LINE_EN, 0xFFFE)
     case.write_config(POWER_FLOOR, 0x0800)
     case.group(0x016, tones(), expect=(0xFFFE, 0x0800))
     case.write_config(LINE_EN, 0x0001, good=False)
-    case.group(0x017, tones(), expect=(0xFFFE, 0x0800))
+    case.group(0x017, tones(), expect=RESET_SET)
     case.write_config(LINE_EN, 0xEFFF)
     case.group(0x018, tones(), expect=(0xEFFF, 0x0800))
     case.write_config(POWER_FLOOR, 0x0040, good=False)
-    case.group(0x019, tones(), expect=(0xEFFF, 0x0800))
+    case.group(0x019, tones(), expect=RESET_SET)
     case.write_config(POWER_FLOOR, 0x0040)
     case.group(0x01A, tones(), expect=(0xEFFF, 0x0040))
     case.write(row_sensitive=True, first_sensitive=True, errors=2)
@@ -234,13 +235,22 @@ def parity():
         odd[15][15] = (quantize(-0.036), quantize(0.027))
         return even, odd
 
-    # Error before the first correct start, while the working set holds the reset values. Row 0 of the even
-    # tone has a diagonal of 0.02 here, below the reset floor, so that the reset floor shows too.
-    even, odd = tones()
-    even[0][0] = (quantize(0.012), quantize(-0.016))
-    assert tone_coefficients(even, 0xFFFF, 0x0000) != tone_coefficients(even, *RESET_SET)
+    # Row 0 of the even tone gets a diagonal of 0.02 instead, below every floor here, so that row 0 shows the
+    # floor as well as the mask.
+    def low_tones():
+        even, odd = tones()
+        even[0][0] = (quantize(0.012), quantize(-0.016))
+        assert tone_coefficients(even, 0xFFFF, 0x0000) != tone_coefficients(even, *RESET_SET)
+        return even, odd
+
+    # HOLD at the first start after reset, which gives the reset values from the working set
+    case.write_config(CTRL, 0x0001)
+    case.group(0x0EF, low_tones(), expect=RESET_SET)
+    case.write_config(CTRL, 0x0000)
+
+    # error while the working set holds the reset values
     case.write_config(LINE_EN, 0x0FF0, good=False)
-    case.group(0x0F0, (even, odd), expect=RESET_SET)
+    case.group(0x0F0, low_tones(), expect=RESET_SET)
     case.write_config(LINE_EN, 0x00FF)
     case.group(0x100, tones(), expect=(0x00FF, 0x0040))
     case.write_config(CTRL, 0x0001)
@@ -248,38 +258,79 @@ def parity():
 
     # hold with an error, then a repair under hold
     case.write_config(POWER_FLOOR, 0x0100, good=False)
-    case.group(0x102, tones(), expect=(0x00FF, 0x0040))
+    case.group(0x102, tones(), expect=RESET_SET)
     case.write_config(POWER_FLOOR, 0x0100)
     case.group(0x103, tones(), expect=(0x00FF, 0x0040))
 
     # no hold, error stays until rewritten
     case.write_config(CTRL, 0x0002)
     case.write_config(LINE_EN, 0xF0F0, good=False)
-    case.group(0x104, tones(), expect=(0x00FF, 0x0040))
-    case.group(0x105, tones(), expect=(0x00FF, 0x0040))
+    case.group(0x104, tones(), expect=RESET_SET)
+    case.group(0x105, tones(), expect=RESET_SET)
     case.write_config(LINE_EN, 0xF0F0)
 
     # CTRL is wrong while HOLD reads 0, and LINE_EN and POWER_FLOOR are right and differ from the working
     # set, so a set choice that left CTRL's parity out would take them.
     case.write_config(CTRL, 0x0000, good=False)
-    case.group(0x10D, tones(), expect=(0x00FF, 0x0040))
+    case.group(0x10D, tones(), expect=RESET_SET)
 
     # Bit 0 of this word matches the parity bit, but the unstored bit 1 makes the word wrong.
     case.write_config(CTRL, 0x0003, good=False)
-    case.group(0x106, tones(), expect=(0x00FF, 0x0040))
+    case.group(0x106, tones(), expect=RESET_SET)
     case.write_config(CTRL, 0x0000)
     case.group(0x107, tones(), expect=(0xF0F0, 0x0100))
 
-    # An abandoned group takes its set at its start, and the erroneous starts after it keep that set,
-    # abandoned ones too. The last two in_first beats follow each other.
+    # A register goes wrong inside an abandoned group, and erroneous starts follow, two of them abandoned.
+    # The last two in_first beats follow each other.
     case.write_config(LINE_EN, 0xBFFD)
     case.group(0x108, tones(), count=300, inserts={100: [case.config(POWER_FLOOR, 0x0400, good=False)]})
     case.group(0x109, tones(), count=200)
     case.group(0x10A, tones(), count=1)
-    case.group(0x10B, tones(), expect=(0xBFFD, 0x0100))
+    case.group(0x10B, tones(), expect=RESET_SET)
     case.write_config(POWER_FLOOR, 0x0040)
     case.group(0x10C, tones(), expect=(0xBFFD, 0x0040))
-    case.write(row_sensitive=True, first_sensitive=True, errors=9)
+
+    # The error groups below come out differently under the reset values and under the working set
+    # (0x00FF, 0x0400) in most beats, since lines 8 to 15 and the floor of row 0 both change.
+    def low_tones_apart(working):
+        even, odd = low_tones()
+        reset_words = tone_coefficients(even, *RESET_SET) + tone_coefficients(odd, *RESET_SET)
+        working_words = tone_coefficients(even, *working) + tone_coefficients(odd, *working)
+        apart = sum(1 for reset_word, working_word in zip(reset_words, working_words) if reset_word != working_word)
+        assert apart >= 480, f"parity: only {apart} beats tell the reset values from {working}"
+        return even, odd
+
+    # error without hold after a correct set
+    case.write_config(LINE_EN, 0x00FF)
+    case.write_config(POWER_FLOOR, 0x0400)
+    case.write_config(CTRL, 0x0000)
+    case.group(0x001, low_tones(), expect=(0x00FF, 0x0400))
+    case.write_config(POWER_FLOOR, 0x0400, good=False)
+    case.group(0x002, low_tones_apart((0x00FF, 0x0400)), expect=RESET_SET)
+
+    # error under hold, a repair under hold that still uses the held set, then a release of the hold
+    case.write_config(LINE_EN, 0x00FF)
+    case.write_config(POWER_FLOOR, 0x0400)
+    case.write_config(CTRL, 0x0000)
+    case.group(0x011, low_tones(), expect=(0x00FF, 0x0400))
+    case.write_config(CTRL, 0x0001)
+    case.write_config(POWER_FLOOR, 0x0800, good=False)
+    case.group(0x012, low_tones_apart((0x00FF, 0x0400)), expect=RESET_SET)
+    case.write_config(POWER_FLOOR, 0x0800)
+    case.group(0x013, low_tones(), expect=(0x00FF, 0x0400))
+    case.write_config(CTRL, 0x0000)
+    case.group(0x014, low_tones(), expect=(0x00FF, 0x0800))
+
+    # A wrong LINE_EN that differs from the working set, without hold, must not enter the working set, which
+    # only a held start can show. The error group keeps the reset values through a repair inside it. A second
+    # word follows the repair, because a set that wrongly followed the registers would see them correct only
+    # on a later edge.
+    repair = {300: [case.config(LINE_EN, 0x0FF0), case.config(POWER_FLOOR, 0x0800)]}
+    case.write_config(LINE_EN, 0x0FF0, good=False)
+    case.group(0x015, low_tones(), inserts=repair, expect=RESET_SET)
+    case.write_config(CTRL, 0x0001)
+    case.group(0x016, low_tones(), expect=(0x00FF, 0x0800))
+    case.write(row_sensitive=True, first_sensitive=True, errors=12)
 
 
 def mask():

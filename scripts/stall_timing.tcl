@@ -15,6 +15,11 @@ read_spef $::env(STALL_SPEF)
 # The port budgets count from the mean arrival of the built tree, as in sign-off.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# STALL_PERIOD (ns) redefines the clock with another period, so that the check can be seen to fail on a
+# tree that misses the cycle. The clock keeps its margins.
+if {[info exists ::env(STALL_PERIOD)]} {
+    create_clock -name clk -period $::env(STALL_PERIOD) [get_ports clk]
+}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
@@ -82,10 +87,27 @@ proc clock_arrival {pin} {
     format %.3f [expr {($early + $late) / 2}]
 }
 
+set verdict PASS
+set judged {}
 foreach {kind pins} [list flop $flop_pins bank $bank_pins gate $gate_pins] {
-    set ends [find_timing_paths -from $port_register -to $pins -path_delay max -group_path_count 100000 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint]
-    if {![llength $ends]} { error "stall timing: no path from the port register to any $kind" }
+    # The path search stops the script on an empty list of endpoints, so a kind without pins is skipped
+    # here and judged missing below.
+    set ends {}
+    if {[llength $pins]} {
+        set ends [find_timing_paths -from $port_register -to $pins -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint]
+    }
+    set slack [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : ""}]
+    # An unconstrained path reports an infinite slack.
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        puts "stall $kind: no timed path from the port register to any of [llength $pins] endpoints"
+        lappend judged "$kind missing"
+        set verdict FAIL
+        continue
+    }
+    if {$slack < 0} { set verdict FAIL }
+    lappend judged [format "%s %.3f ns" $kind $slack]
+
     set worst [lindex $ends 0]
     set end_pin [get_property $worst endpoint]
     set depth 0
@@ -94,7 +116,7 @@ foreach {kind pins} [list flop $flop_pins bank $bank_pins gate $gate_pins] {
         if {[get_property $pin direction] eq "output" && [is_repeater [get_cells -of_objects $pin]]} { incr depth }
     }
     puts "FIGURE stall_${kind}_endpoints [llength $ends]"
-    puts [format "FIGURE stall_%s_slack_ns %.3f" $kind [get_property $worst slack]]
+    puts [format "FIGURE stall_%s_slack_ns %.3f" $kind $slack]
     puts "FIGURE stall_${kind}_depth $depth"
     puts "stall $kind: [llength $ends] of [llength $pins] endpoints reached, the worst at [get_full_name $end_pin]"
     if {$kind eq "gate"} {
@@ -111,3 +133,7 @@ foreach {kind pins} [list flop $flop_pins bank $bank_pins gate $gate_pins] {
 
 # WHOLE DESIGN, TO COMPARE WITH SIGN-OFF
 report_worst_slack -max -digits 3
+
+# VERDICT
+puts "stall timing $verdict, worst slack [join $judged {, }]"
+if {$verdict ne "PASS"} { exit 1 }

@@ -241,7 +241,8 @@ stall-timing:
 	mkdir -p $(CHECKS)/stall_timing
 	env STALL_DEF=$(STALL_DEF) STALL_SPEF=$(STALL_SPEF) openroad -no_splash -threads $(THREADS) -exit \
 		scripts/stall_timing.tcl >$(CHECKS)/stall_timing/timing.log 2>&1; status=$$?; \
-		grep -E '^(FIGURE|stall |worst slack)' $(CHECKS)/stall_timing/timing.log; exit $$status
+		grep -E '^(FIGURE|stall |worst slack|Error)' $(CHECKS)/stall_timing/timing.log; \
+		[ $$status -eq 0 ] && grep -q '^stall timing PASS' $(CHECKS)/stall_timing/timing.log
 
 # POWER BY UNIT AND KIND
 # Over the busy window of the idle power check's workload run, with sign-off's typical parasitics.

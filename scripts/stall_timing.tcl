@@ -91,7 +91,8 @@ set verdict PASS
 set judged {}
 foreach {kind pins} [list flop $flop_pins bank $bank_pins gate $gate_pins] {
     # The path search stops the script on an empty list of endpoints, so a kind without pins is skipped
-    # here and judged missing below.
+    # here and judged missing below. A pin name that no cell has leaves an empty element.
+    set pins [concat {*}$pins]
     set ends {}
     if {[llength $pins]} {
         set ends [find_timing_paths -from $port_register -to $pins -path_delay max -group_path_count 100000 \

@@ -101,6 +101,7 @@ module malatya_vpc_tb;
   bit    finished;
   bit    power_on;                        // link partners idle through both power-on pulses
   bit    bypass_check;                    // source idle and sink ready through a reset in test mode
+  bit    bypass_reset;                    // that reset and its release
   bit    settling;                        // first power-on pulse, not judged
   int    errors;
 
@@ -491,7 +492,7 @@ module malatya_vpc_tb;
       reset_cycles = 0;
       // Test mode bypasses the synchronizer, so the release takes effect at once.
       // With out_ready held high from the release, the input link is ready at the third edge in test mode.
-      if (release_cycles == 2 && gates_open && !power_on && !bist_en && !in_ready) begin
+      if (release_cycles == 2 && bypass_reset && !bist_en && !in_ready) begin
         fail("in_ready still low at the third edge after a reset release in test mode, so the reset was not bypassed");
       end
       release_cycles++;
@@ -659,6 +660,17 @@ module malatya_vpc_tb;
     if (link_timing && !gates_open && $realtime != edge_time) begin
       fail($sformatf("link output changed %0.3f ns after the rising edge: in_ready %0b out_valid %0b out_first %0b out_last %0b out_group %03h out_data %08h cfg_err %0b",
                      to_ns($realtime - edge_time), in_ready, out_valid, out_first, out_last, out_group, out_data, cfg_err));
+    end
+  end
+
+  // In test mode rst_n clears the link outputs at once, between edges.
+  always @(negedge rst_n) begin
+    if (link_timing && gates_open) begin
+      #(period_ns * 0.1 * 1ns);
+      if (in_ready || out_valid || cfg_err) begin
+        fail($sformatf("in_ready %0b out_valid %0b cfg_err %0b after rst_n fell in test mode", in_ready, out_valid,
+                       cfg_err));
+      end
     end
   end
 
@@ -1054,6 +1066,7 @@ module malatya_vpc_tb;
   // MAIN
   initial begin
     finished = 1'b0;
+    bypass_reset = 1'b0;
     power_on = 1'b1;
     bypass_check = 1'b0;
     settling = 1'b1;
@@ -1186,13 +1199,18 @@ module malatya_vpc_tb;
     apply_reset(6);
     power_on = 1'b0;
 
-    // In test mode one more reset, with the source idle and out_ready high, shows that the release bypasses
-    // the synchronizer.
+    // In test mode one more reset, with the source idle and out_ready high, shows that rst_n clears the link
+    // outputs at once and that the release bypasses the synchronizer.
     if (gates_open) begin
       bypass_check = 1'b1;
-      wait_cycles(1);
+      wait_cycles(8);
+      if (!in_ready) begin
+        fail("in_ready low before the reset in test mode");
+      end
+      bypass_reset = 1'b1;
       apply_reset(4);
       wait_cycles(6);
+      bypass_reset = 1'b0;
       bypass_check = 1'b0;
     end
 

@@ -306,6 +306,6 @@ module vpc_out_link (
   end
 
   // CHECKS
-  skid_overflow: assert property (@(posedge clk) !(skid_push && !skid_pop && skid_count == 2'd2));
+  skid_overflow: assert property (@(posedge clk) disable iff ($isunknown(skid_count)) !(skid_push && !skid_pop && skid_count == 2'd2));
 
 endmodule

@@ -2,7 +2,7 @@
 Plan design review
 ===================
 
-The architecture plan was reviewed before any design work, with nothing but the VDSL2 vectoring requirements and the plan at hand. Concrete cases were worked through it in three passes, on ordinary operation, on limits, errors and mode changes, and on the budgets. Every fault below was shown with its failing case, and the plan was changed as stated. Rows R1 to R10 come from that review. Rows R11 to R13 come from a second review of the plan, which led to the group number, the tone tags and the error rule. Row R14 records the change of the macro rows that the first placed runs called for. Rows R18 to R22 come from a reading of the first signed-off layout and its flow. Rows R23 to R30 come from the review of release 1.1's change (a wrong register keeps the working set), which worked concrete cases through the proposed RTL, ran them in the simulator and tried mutants of the changed logic before the patch was written. Rows R31 to R34 come from a reading of release 1.0's documents and records. Rows R35 to R40 come from the review of release 2.0's power plan (the specification, Power recovery), which worked stalls at the opening of a new gate, loads that end with ``run``, BIST entry and exit, resets in mid-traffic and in test mode, scan shift and the timing of the new gate enables through the plan alone, before the RTL was committed. Rows R41 to R43 come from the layouts and the first release run of release 2.0. Rows R44 to R54 come from a review of the spare-cell plan (the specification, Spare cells and metal-only changes) before the flow change was committed, which worked five concrete late fixes through it on the clusters of the trial layout fl21_1 and the slack of so_release20b at the slow corner, with each fix's new wires added as lumped load of 0.2 fF/um. Rows R55 and R56 come from the layouts of release 2.1.
+The architecture plan was reviewed before any design work, with nothing but the VDSL2 vectoring requirements and the plan at hand. Concrete cases were worked through it in three passes, on ordinary operation, on limits, errors and mode changes, and on the budgets. Every fault below was shown with its failing case, and the plan was changed as stated. Rows R1 to R10 come from that review. Rows R11 to R13 come from a second review of the plan, which led to the group number, the tone tags and the error rule. Row R14 records the change of the macro rows that the first placed runs called for. Rows R18 to R22 come from a reading of the first signed-off layout and its flow. Rows R23 to R30 come from the review of release 1.1's change (a wrong register keeps the working set), which worked concrete cases through the proposed RTL, ran them in the simulator and tried mutants of the changed logic before the patch was written. Rows R31 to R34 come from a reading of release 1.0's documents and records. Rows R35 to R40 come from the review of release 2.0's power plan (the specification, Power recovery), which worked stalls at the opening of a new gate, loads that end with ``run``, BIST entry and exit, resets in mid-traffic and in test mode, scan shift and the timing of the new gate enables through the plan alone, before the RTL was committed. Rows R41 to R43 come from the layouts and the first release run of release 2.0. Rows R44 to R54 come from a review of the spare-cell plan (the specification, Spare cells and metal-only changes) before the flow change was committed, which worked five concrete late fixes through it on the clusters of the trial layout fl21_1 and the slack of so_release20b at the slow corner, with each fix's new wires added as lumped load of 0.2 fF/um. Rows R55 and R56 come from the layouts of release 2.1. Rows R57 to R59 come from a reading of release 2.1's ports against the requirements and the interface. Rows R60 to R71 come from a review of the new reset plan (the specification, Reset), which worked resets in mid-traffic, with ``out_ready`` low, during BIST and at power-up, pulses of one and two edges, test mode and the port timing through the plan alone, before the layout of release 2.2.
 
 The last column names the run that covers each row. Layout rows name the run that closed them.
 
@@ -295,7 +295,84 @@ The last column names the run that covers each row. Layout rows name the run tha
      - On fl21_4 the ECO stage resized a buffer on the path from ``u_array.issue1_q`` to lane 0's clock gate enable and routed its output net anew, 2,075 um round the middle pair instead of 430 um across it. Sign-off read -0.094 ns at slow (so_t21_5). The net's slew of 1.66 ns is within the limit, so the detours stage, which took only nets over the slew limit, left it alone.
      - The detours stage also gives a repeater to each net that goes round a macro row on a path that misses setup at slow, leaving out the paths from ``scan_en``, which the flow leaves free.
      - Slack check of so_t21_6 and so_release21: +0.108 ns at slow
+   * - R57
+     - high
+     - LINE_EN 0x00FF and POWER_FLOOR 0x0400 taken by group 1 with HOLD = 0, then POWER_FLOOR rewritten with odd parity and group 2 sent. ``cfg_err`` pulses, but group 2 is computed with the working set (0x00FF, 0x0400), where the VDSL2 vectoring requirements (Function) revert that group to the reset values. With a small row 0 diagonal and entries in columns 8 to 15, beat 0 of group 2 reads 0x4008FFE0 instead of 0x462DFE55. The same holds under HOLD = 1.
+     - A group start that finds a wrong register gives that group the reset values, through a flag register set or cleared at every group start, and the working set loads only at a correct start with HOLD = 0. The reference model, its self-test and the cases follow.
+     - Bench run parity (groups 001 to 016), which failed on release 2.1's RTL at group 002 beat 0
+   * - R58
+     - medium
+     - A BIST read at edge n, ``bist_en`` sampled low from edge n+2, and a write strobe with ``bist_en`` low at edge n+6, the last edge at which the BIST clock runs. The strobe stays in the port registers, and the next BIST entry writes 0xBEEF0004 to shadow bank 0 word 5. A read strobe there changes ``bist_rdata`` after the next entry with no read.
+     - The strobes are taken into the port registers only with ``bist_en`` high, and the interface says that they are ignored while it is low.
+     - Bench run bist (write and read strobes at three distances), which failed at all six on release 2.1's RTL
+   * - R59
+     - high
+     - ``rst_n`` falls so that the clear reaches the east port registers in the last few hundred picoseconds before an edge. The store samples ``out_valid``, ``out_last``, ``out_data`` and ``out_group`` while they change, so it can take a complete group with a wrong word or group number, and a source whose transfer decision sits in more than one flop sees ``in_ready`` fall within the cycle. No timing check covers the assertion.
+     - ``rst_n`` reaches only the data input of the reset synchronizer in mission mode. A link hold forces the link port registers to their reset values one edge before the core's reset asserts, so every link output changes on a clock edge through timed paths.
+     - Bench run reset, whose check of link outputs changing between edges failed on release 2.1's RTL (5.661 ns after the edge); crossings and slack checks of so_release22
+   * - R60
+     - high
+     - A reset pulse that spans one edge. With the hold taken from ``sync_q`` alone, the hold ends one edge after it starts, while the core's reset still travels through the clear pins of the release registers and the branch trees, which no check times. A link port register can then load a live value and be cleared between edges.
+     - The hold is ``sync_q`` AND ``core_q`` AND ``link_q`` and lasts until the release registers rise. The link port registers have no reset of their own in mission mode.
+     - Assertion at the top that the hold is on while a link unit is in reset, which fails every bench run with the hold from ``sync_q`` alone; bench run reset with pulses of one and two edges
+   * - R61
+     - high
+     - Power-up with the clock stopped and every flop unknown. The hold acts only after the second edge with ``rst_n`` low, so the link outputs are unknown at the first three edges, and the plan did not say so.
+     - The specification and the interface state that the clock must run while ``rst_n`` is low and that the outputs are unknown until the third edge with ``rst_n`` low.
+     - Four-state reset check, which starts the clock on the unknown state with ``rst_n`` low and judges the link outputs from the third edge on (it fails when they are judged from the second)
+   * - R62
+     - high
+     - A reset with ``out_ready`` low and ``out_valid`` high. The plan let link port registers sit behind a gate that link activity opens, and such a gate would not load the hold.
+     - None needed in the design: every link port register is on the free clock. The plan now says so.
+     - Bench run reset
+   * - R63
+     - high
+     - A BIST read before a reset. ``bist_rdata`` is cleared by the BIST branch's reset between edges, and ``scan_out`` in mission mode is the last flop of a chain.
+     - None in the design: ``bist_rdata`` is a test port, and a reset ends a BIST session. The interface says that a reset clears ``bist_rdata`` and that ``bist_en`` must be low while ``rst_n`` is low. ``scan_out`` carries nothing in mission mode.
+     - Not covered
+   * - R64
+     - medium
+     - A reset during BIST with ``bist_en`` held high. The mode register clears and takes ``bist_en`` again at edge 5, so the macros leave and enter BIST with no idle cycle.
+     - The interface asks for ``bist_en`` low while ``rst_n`` is low and a new entry after the release.
+     - Not covered
+   * - R65
+     - medium
+     - A reset during a stall. Every core register is cleared while ``ready_q`` is low, against the stall assertions.
+     - None needed: each stall assertion is disabled while its unit's reset is on.
+     - Not covered by a bench case of a reset in a stall
+   * - R66
+     - medium
+     - An erroneous group start in the last edges before a reset. The plan gave the pulse only as a few cycles after the start, so nobody can tell whether the start was reported.
+     - The interface gives ``cfg_err``'s timing from the ``in_first`` transfer and says that a reset drops a pulse that has not yet appeared.
+     - Not covered by a bench case of an error next to a reset
+   * - R67
+     - medium
+     - A reset in mid-output with ``out_ready`` low. ``out_valid`` falls without a transfer, and the group never gets ``out_last``.
+     - None needed in the design. The interface and the integration notes say that a cut group ends without ``out_last`` and that the store drops it.
+     - Bench run reset (a group cut on the output side, counted as partial)
+   * - R68
+     - medium
+     - A source that has written LINE_EN 0x00FF goes on after an engine-only reset, which looks like a stall, and every later group uses 0xFFFF and 0x0040 without a ``cfg_err``.
+     - The specification and the integration notes say that the controller that drives ``rst_n`` must restart the source's configuration. The reset values keep their correct parity, so that a reset stays a defined state.
+     - Not covered
+   * - R69
+     - medium
+     - The plan gave no timing for ``rst_n``, and a low ``rst_n`` during shift clears every chain.
+     - The Reset section gives the bound to ``meta_q`` without clock latency and no hold check. Shift holds ``rst_n`` high, as the scan shift check does.
+     - Constrained and exceptions checks of so_release22; scan shift check
+   * - R70
+     - medium
+     - Leaving test mode with ``rst_n`` high. The synchronizer and the release registers hold pattern bits, so units can run from scan data while others stay in reset.
+     - The specification and the interface ask for a reset in mission mode after test mode.
+     - Not covered
+   * - R71
+     - low
+     - The plan said that no reset net crosses the die in the cycle of a release, but ``core_q`` reaches the release registers across the die in that cycle.
+     - The Reset section names each path and how it is timed.
+     - Slack check of so_release22 (recovery and removal)
 
 The review of release 1.1's change also worked these cases through it and found them right: an error with HOLD = 1, an error at the first group start after a reset, an error on an abandoned group, an error followed by a repair under HOLD, two erroneous starts on adjacent edges, a configuration word in the cycle before the ``in_first`` beat and in the cycle after it, a word that carries ``in_first``, an error on CTRL itself with HOLD read as 0 and as 1, stalls around the group start, the first beat's combinational set path, and the ``cfg_err`` count. Where no group start meets a wrong register, release 1.1's ``vpc_cfg`` was proved equal to release 1.0's in all outputs and state, by induction on that unit alone. The first beat's set path keeps its start points, since the HOLD branch already selected the working set, and the select now comes from the parity checks through one gate level fewer.
 
 The review of release 2.0's power plan also worked these cases through it and found them right: a stall in the cycle in which a row buffer word, a capture or a result would load, the last result shift and an a(i,j) capture meeting a stall, the lane write gate (with R35's reading) in a stall, a gate under a closed unit gate, BIST entry, BIST exit with a read in flight, BIST entered again while the exit count runs, a reset in mid-traffic with ``test_mode`` low (every register behind a new gate without a reset is loaded again before it is read), scan shift with every gate open, the BIST gate enable's path from the south band, the removal of the group-set registers, the breakdown's arithmetic against the idle table, and an idle ratio near 7% for release 2.0.
+
+The review of the new reset plan also worked these cases through it and found them right: a reset that ends while the source presents an ``in_first`` beat or a configuration word (taken at edge 7 at the earliest), the first access after ``in_ready`` rises, resets back to back, and a reset in mid-input traffic.

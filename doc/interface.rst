@@ -30,7 +30,7 @@ The top module is ``malatya_vpc``, with the parameter ``LANES`` = 8. The RTL als
      - 1
      - south
      - asynchronous
-     - Reset, active low. Asserts asynchronously, released through a synchronizer (bypassed when ``test_mode`` = 1)
+     - Reset, active low. Sampled by a two-flop synchronizer, so it acts on clock edges (see Reset below). With ``test_mode`` = 1 it acts on every register at once
    * - ``in_valid``
      - in
      - 1
@@ -102,7 +102,7 @@ The top module is ``malatya_vpc``, with the parameter ``LANES`` = 8. The RTL als
      - 1
      - east
      - 3.0 ns input
-     - Output beat ready, registered at the port
+     - Output beat ready, registered by the first flop after the pin, with no logic before it
    * - ``cfg_err``
      - out
      - 1
@@ -120,7 +120,7 @@ The top module is ``malatya_vpc``, with the parameter ``LANES`` = 8. The RTL als
      - 1
      - south
      - 50% of period
-     - Opens every clock gate and bypasses the reset synchronizer
+     - Opens every clock gate and bypasses the reset synchronizer. The function is that of mission mode, except that ``rst_n`` acts on every register at once
    * - ``scan_in``
      - in
      - 8
@@ -179,7 +179,12 @@ Once ``out_valid`` is high, the beat stays on the east port unchanged until it t
 
 ``out_ready`` must not depend on ``out_valid``. A low ``out_ready`` stops the whole engine one cycle later, its input included, so ``out_valid`` can rise only after ``out_ready`` has been high. A sink that waits for ``out_valid`` before it raises ``out_ready`` would never see a beat. A sink may lower ``out_ready`` whenever it cannot take data.
 
-``in_ready`` is low while ``rst_n`` is low and until the synchronized release, and in BIST mode (see BIST below). It also falls one cycle after the engine stalls on a low ``out_ready``, and whenever the engine cannot take another beat. The latter is normal at full input rate, because a tone arrives in 256 cycles and takes 512 to process at LANES = 8. ``out_valid`` is low while ``rst_n`` is low, until the release, and in BIST mode.
+``in_ready`` is low in reset (see Reset below) and in BIST mode (see BIST below). With ``out_ready`` low at edge t, ``in_ready`` is low after edge t+1. ``in_ready`` also falls whenever the engine cannot take another beat. The front end takes at most one beat per cycle, and a tone in at most 281 cycles (272 into an empty engine), while the engine takes 512 cycles a tone at LANES = 8, so at full input rate ``in_ready`` is often low. ``out_valid`` is low in reset and in BIST mode.
+
+Reset
+=====
+
+``rst_n`` is sampled on rising edges of ``clk``, and every output changes only on a rising edge, a reset included. With ``rst_n`` first sampled low at edge k, both links transfer as usual at edges up to k+2, and ``in_ready``, ``out_valid``, ``out_first``, ``out_last``, ``out_data``, ``out_group`` and ``cfg_err`` are low after edge k+2 until the release. The engine is cleared after edge k+2, so beats that transferred up to that edge belong to groups that are lost. ``rst_n`` must be low at two edges in a row to reset the block for certain. Counting the first edge at which ``rst_n`` is sampled high as edge 1, the block leaves reset at edge 4. ``bist_en`` is first sampled at edge 5, so a BIST entry counts from there, and ``in_ready`` rises after edge 6 at the earliest. With the clock stopped ``rst_n`` has no effect in mission mode, so at power-up ``clk`` must run while ``rst_n`` is low, and the outputs are unknown until the third edge with ``rst_n`` low. A reset ends a BIST session: ``bist_en`` must be low while ``rst_n`` is low, and BIST is entered again after the release as after any exit. With ``test_mode`` = 1, ``rst_n`` clears every register at once and the release takes effect at the next edge. After test mode the block must be reset in mission mode before use.
 
 Input beats
 ===========
@@ -257,11 +262,9 @@ A configuration word writes its register when it leaves the input skid, in strea
 
 The stored parity is ``in_data[16]`` XOR the XOR of the value bits that the register does not store (value[15:1] for CTRL). A register is correct when its stored bits and stored parity XOR to 0, that is, when the written ``in_data[16:0]`` had even parity.
 
-At each group start all three registers are checked. With all correct and HOLD = 0, the group uses LINE_EN and POWER_FLOOR, and they become the working set. With all correct and HOLD = 1, the group uses the working set. With any register wrong, the group uses the working set whatever HOLD says, the working set is not changed, and ``cfg_err`` is high for one cycle. A wrong register stays wrong until it is rewritten. A reset restores every register and the working set to the reset values, so a group start that finds a wrong register before the first correct start after a reset gives its group 0xFFFF and 0x0040.
+At each group start all three registers are checked. With all correct and HOLD = 0, the group uses LINE_EN and POWER_FLOOR, and they become the working set. With all correct and HOLD = 1, the group uses the working set. With any register wrong, that group alone uses the reset values 0xFFFF and 0x0040 in every row whatever HOLD says, the working set is not changed, and ``cfg_err`` is high for one cycle. A wrong register stays wrong until it is rewritten. A reset restores every register and the working set to the reset values.
 
-This is the rule of release 1.1. In release 1.0 a group start that found a wrong register gave its group the reset values 0xFFFF and 0x0040 instead of the working set. ``cfg_err`` and everything else seen at the ports are the same in both releases.
-
-``cfg_err`` rises a few cycles after the group's ``in_first`` beat leaves the input skid, more when ``out_ready`` holds the engine. The number of cycles in which ``cfg_err`` is high equals the number of group starts that found a wrong register.
+For a group's ``in_first`` beat transferred at edge n, ``cfg_err`` is high in the cycle after edge n+2 at the earliest. Each cycle in which ``out_ready`` holds the engine delays it by one, and so does each cycle in which the front end is still scaling the previous group's last rows and holds the beat. The front end held it for at most 7 cycles (``cfg_err`` after edge n+9) in the testbench's runs that send groups, the stall run with seeds 1 to 20 included, and for 4 with groups back to back at full rate (runs/release22_documents.rst). The number of cycles in which ``cfg_err`` is high equals the number of group starts that found a wrong register. A reset drops a pulse that has not yet appeared.
 
 BIST
 ====
@@ -283,7 +286,7 @@ BIST
    * - any other
      - None. Writes have no effect and read data is not defined
 
-With ``bist_en`` high, a cycle with ``bist_we`` = 1 writes ``bist_wdata`` to word ``bist_addr`` of the selected macro, and a cycle with ``bist_re`` = 1 reads that word. Data read with ``bist_re`` sampled at edge n appears on ``bist_rdata`` after edge n+6 and stays until the next read completes. Accesses may follow each other in every cycle.
+With ``bist_en`` high, a cycle with ``bist_we`` = 1 writes ``bist_wdata`` to word ``bist_addr`` of the selected macro, and a cycle with ``bist_re`` = 1 reads that word. Data read with ``bist_re`` sampled at edge n appears on ``bist_rdata`` after edge n+6 and stays until the next read completes, through an exit and the next entry. A reset clears ``bist_rdata`` to 0. Accesses may follow each other in every cycle. ``bist_we`` and ``bist_re`` are ignored while ``bist_en`` is low.
 
 ``bist_en`` is registered inside the block before it acts, so both links follow it two edges late. With ``bist_en`` first sampled high at edge n, ``in_ready`` is low after edge n+1, and from edge n+1 on no new beat is put on the east port, so ``out_valid`` is low once the beat on the port, if any, has transferred. A beat offered at edge n or n+1 still transfers on the west link, so the source must have stopped before ``bist_en`` rises. After ``bist_en`` is first sampled low at edge m, ``in_ready`` and ``out_valid`` can rise again after edge m+1.
 
@@ -315,15 +318,15 @@ Where requests meet
    * - ``in_first`` during the odd tone (the current group has 257 to 511 matrix beats)
      - The same. The partial odd tone is discarded
    * - Two erroneous group starts close together
-     - One ``cfg_err`` cycle each, possibly adjacent. Both groups use the working set
+     - One ``cfg_err`` cycle each, possibly adjacent. Both groups use the reset values
    * - A wrong register at a group start while HOLD = 1
-     - The group uses the working set and ``cfg_err`` pulses. A register repaired while HOLD is 1 enters the working set at the first correct start after HOLD is cleared
+     - The group uses the reset values and ``cfg_err`` pulses, and the working set is not changed. A register repaired while HOLD is 1 enters the working set at the first correct start after HOLD is cleared
    * - A wrong register at the start of a group that is later abandoned
      - ``cfg_err`` pulses for that start, and the working set is not changed
    * - ``out_ready`` low while the beat on the port has ``out_first`` or ``out_last``
      - The beat is held with its flags and ``out_group`` until ``out_ready`` is high, and transfers once. The next group's ``out_first`` can follow an ``out_last`` in the next cycle
    * - Reset while beats flow on both links
-     - ``in_ready`` and ``out_valid`` fall with ``rst_n``, so no beat transfers during reset. Every group inside the engine is lost, and a group being sent never gets its ``out_last``. After the release a group start is due, and the source may go on in mid-group. The first transfer can take place in the first cycle after ``in_ready`` rises, and the next output group begins with ``out_first`` and its own ``out_group``
+     - Both links transfer as usual up to the edge after which ``in_ready`` and ``out_valid`` fall (see Reset), and no beat transfers while the logic behind a link is in reset. Every group inside the engine is lost, and a group being sent never gets its ``out_last``. After the release a group start is due, and the source may go on in mid-group. The first transfer can take place in the first cycle after ``in_ready`` rises, and the next output group begins with ``out_first`` and its own ``out_group``
    * - BIST against functional traffic
      - ``bist_en`` may be raised only while the engine is drained: every complete group sent in has left with its ``out_last``, and the input stopped at a group boundary, or the engine has been reset since. From two edges after ``bist_en`` rises until two edges after it falls neither link transfers. No access is allowed in the cycle before or after a change of ``bist_en``
    * - ``bist_we`` and ``bist_re`` in one cycle
@@ -331,6 +334,6 @@ Where requests meet
    * - BIST read in the cycle after a write of the same word
      - The read returns the written word
    * - BIST access while ``rst_n`` is low or before its release
-     - Ignored
+     - Ignored. Counting the first edge at which ``rst_n`` is sampled high as edge 1, ``bist_en`` is first sampled at edge 5 (see Reset)
    * - Functional read and write of one SRAM address in one cycle
      - Never happens. Each row and lane bank holds two tone slots, and the normalizer writes a slot only after the array has read all of it. Each shadow bank holds one group, and the combiner writes a bank only after the output link has sent all of it

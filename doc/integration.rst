@@ -2,7 +2,19 @@
 malatya-vpc integration notes
 =============================
 
-``malatya_vpc`` is one flat hard block in IHP SG13G2, with one clock and one reset. It sits between the estimation memory, whose link enters on the west edge, and the precoder, whose coefficient store takes the output link on the east edge. Its ports and their rules are specified in doc/interface.rst, and its function, floorplan and clocking in doc/plan.rst. Every figure below names the run that made it (runs/table.rst). The figures come from the layout of release 2.1 (commit 40a3ba0, run so_release21) unless they name an earlier release.
+``malatya_vpc`` is one flat hard block in IHP SG13G2, with one clock and one reset. It sits between the estimation memory, whose link enters on the west edge, and the precoder, whose coefficient store takes the output link on the east edge. Its ports and their rules are specified in doc/interface.rst, and its function, floorplan and clocking in doc/plan.rst. Every figure below names the run that made it (runs/table.rst). The figures come from the layout of release 2.2 (commit 1f42b92, run so_release22) unless they name an earlier release.
+
+Release 2.2
+===========
+
+Release 2.2 is a new layout on release 2.1's outline, pins, clock and spare clusters, with three repairs at the ports (doc/plan.rst). For the chip:
+
+* Reset: ``rst_n`` now acts on clock edges. In mission mode it reaches only the block's synchronizer, so the clock must run while ``rst_n`` is low, at power-up too, and a low level must span two rising edges to reset the block for certain. Both links transfer as usual for two edges after the first edge that samples ``rst_n`` low, and then every link output is low until the release, changing only on rising edges within its port budget (Clock and reset below). After test mode the block must be reset in mission mode before use.
+* Configuration: a group start that finds a wrong register gives that group alone the reset values (0xFFFF, 0x0040) and pulses ``cfg_err``, and the working set stays as it was, as the VDSL2 vectoring requirements state. Releases 1.1 to 2.1 gave such a group the working set. Software that rewrites a register after a ``cfg_err`` works as before.
+* BIST: ``bist_we`` and ``bist_re`` are ignored while ``bist_en`` is low. A reset ends a BIST session, so ``bist_en`` must be low while ``rst_n`` is low.
+* Unchanged: the outline, every signal pin at release 2.0's place, layer and shape, the pin order, the TopMetal1 supply straps, the port budgets, scan and the spare clusters. ``make check-abstract`` finds release 2.2's LEF equal to release 2.0's but for the antenna figures of 193 of the 197 pins.
+* Changed: the GDS, the netlists, the SPEF and the Liberty models. Take all of them from release 2.2's views. The models' late clock arrival at their reference register is 2.671 ns at slow (2.793 ns in release 2.1), so the chip's tree is balanced again.
+* Power over the workload's busy window is 131.88 mW at the typical corner, against 135.31 mW in release 2.1 and a goal of at most 139.0 mW (so_release22).
 
 Release 2.1
 ===========
@@ -24,7 +36,7 @@ Release 2.0 is a new layout of release 1.1's function on the same outline, pins 
 * Changed: the Liberty models (port timing, the clock insertion delay, which rose by about 0.3 ns, and power), the GDS, the netlists and the SPEF. Take all of them from release 2.0's views.
 * BIST: the BIST registers of the hubs, the joins and the SRAM wrappers now stop seven edges after ``bist_en`` falls. The protocol is unchanged: an idle cycle after each change of ``bist_en``, and the last read's data on ``bist_rdata`` as before.
 
-Release 1.1 differed from release 1.0 only in what a group start does when it finds a wrong configuration register: the group keeps the working set, where release 1.0 gave it the reset values (0xFFFF, 0x0040). Release 2.0 keeps release 1.1's rule. ``cfg_err`` pulses as in release 1.0, so software that rewrites a register after a ``cfg_err`` works with every release. doc/interface.rst gives the rule.
+Release 1.1 differed from release 1.0 only in what a group start does when it finds a wrong configuration register: the group keeps the working set, where release 1.0 gave it the reset values (0xFFFF, 0x0040). Releases 2.0 and 2.1 keep release 1.1's rule, and release 2.2 returns to release 1.0's, which the requirements state. ``cfg_err`` pulses as in release 1.0, so software that rewrites a register after a ``cfg_err`` works with every release. doc/interface.rst gives the rule.
 
 Views
 =====
@@ -106,12 +118,12 @@ Power
 
 The block's supply pins are vertical TopMetal1 straps, VDD and VSS alternating, 5.0 um wide at a pitch of 100.8 um, over the whole height of the core. The chip's horizontal TopMetal2 straps cross them and join them with TopVia2 at every crossing. The macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to VDD and VSS inside the block.
 
-The specification gives the block 3% of the supply per rail for static IR drop. Over the busy window of the workload (18,119 to 43,050 ns of the workload run), at the typical corner and fed from the TopMetal1 straps, sign-off measured 0.236% (2.83 mV) on VDD and 0.155% (1.86 mV) on VSS at 135.31 mW on release 2.1's layout (so_release21), and 0.077% (0.93 mV) and 0.149% (1.78 mV) at 133.58 mW on release 2.0's (so_release20b). Release 1.1 gave 0.112% and 0.129% at 154.65 mW over the same window (so_release11), as did release 1.0's layout (so_power_1p0_busy, runs/power_busy_window.rst). Over the whole workload run, which ends with a 10.5 us idle window, release 1.0 gave 0.104% and 0.095% at 104.71 mW (so_signoff4). Use the busy window's figures for the chip's budget. The chip's own drop to those straps adds to that, so the chip's grid may use the rest of its budget less the block's figure.
+The specification gives the block 3% of the supply per rail for static IR drop. Over the busy window of the workload (18,119 to 43,050 ns of the workload run), at the typical corner and fed from the TopMetal1 straps, sign-off measured 0.103% (1.23 mV) on VDD and 0.193% (2.31 mV) on VSS at 131.88 mW on release 2.2's layout (so_release22), 0.236% (2.83 mV) and 0.155% (1.86 mV) at 135.31 mW on release 2.1's (so_release21), and 0.077% (0.93 mV) and 0.149% (1.78 mV) at 133.58 mW on release 2.0's (so_release20b). Release 1.1 gave 0.112% and 0.129% at 154.65 mW over the same window (so_release11), as did release 1.0's layout (so_power_1p0_busy, runs/power_busy_window.rst). Over the whole workload run, which ends with a 10.5 us idle window, release 1.0 gave 0.104% and 0.095% at 104.71 mW (so_signoff4). Use the busy window's figures for the chip's budget. The chip's own drop to those straps adds to that, so the chip's grid may use the rest of its budget less the block's figure.
 
 Clock and reset
 ===============
 
-``clk`` runs at 132.48 MHz (7.548 ns) in the func mode and 25 MHz in the shift mode. The block has no other clock and generates none. Port budgets count from the mean clock arrival at the block's registers, so the chip balances its tree to ``clk`` with the block's insertion delay. Sign-off's clocks check measured that mean as 2.660 ns at the slow corner and 1.178 ns at the fast corner, with every port register within 0.278 ns of it (so_release21; 2.283 and 0.997 ns in release 2.0, 1.989 and 0.885 ns in releases 1.0 and 1.1). The Liberty models give the arrival at a reference register near that mean with the block's 5% on-chip variation: 2.793 ns late and 2.527 ns early at the slow corner, and 1.237 ns late and 1.119 ns early at the fast corner (2.397, 2.169, 1.047 and 0.947 ns in release 2.0). Release 2.0's gates under the unit gates added a level to the tree, and release 2.1's tree, built on the floorplan with the spare cells, has one more, which is why the arrival rose in each. Inside, the SRAM macros are clocked about 0.7 ns ahead of the registers around them. That skew is planned and stays inside the block.
+``clk`` runs at 132.48 MHz (7.548 ns) in the func mode and 25 MHz in the shift mode. The block has no other clock and generates none. Port budgets count from the mean clock arrival at the block's registers, so the chip balances its tree to ``clk`` with the block's insertion delay. Sign-off's clocks check measured that mean as 2.543 ns at the slow corner and 1.115 ns at the fast corner, with every port register within 0.165 ns of it (so_release22; 2.660 and 1.178 ns in release 2.1, 2.283 and 0.997 ns in release 2.0, 1.989 and 0.885 ns in releases 1.0 and 1.1). The Liberty models give the arrival at a reference register near that mean with the block's 5% on-chip variation: 2.671 ns late and 2.416 ns early at the slow corner, and 1.170 ns late and 1.059 ns early at the fast corner (views of fl22_1, the layout of so_release22; 2.793, 2.527, 1.237 and 1.119 ns in release 2.1). Inside, the SRAM macros are clocked about 0.7 ns ahead of the registers around them. That skew is planned and stays inside the block.
 
 .. list-table:: Port budgets of the specification, counted from the mean clock arrival
    :header-rows: 1
@@ -132,19 +144,19 @@ Clock and reset
      - half the period
      - half the period
 
-``rst_n`` is active low. It asserts asynchronously and is released through the block's two-flop synchronizer, so the chip may drive it from any source. While it is low, and until the release, ``in_ready`` and ``out_valid`` are low. Reset acts on the engine alone. Its partners need no reset with it, because the engine resynchronizes on the next ``in_first`` and every output group carries its number on ``out_group``. A group cut by the reset ends without ``out_last``, and the store drops it. The configuration registers return to their reset values, so the source must send its configuration again. The block bounds ``rst_n`` by one period from the port without clock latency, which the models show as a setup check against ``clk``; the chip can leave that check out.
+``rst_n`` is active low and asynchronous to ``clk``. In mission mode it reaches only the data input of the block's two-flop synchronizer, so the chip may drive it from any source whose low level spans at least two rising edges of ``clk``, and the clock must run while it is low, at power-up too, since with the clock stopped it has no effect. Every assertion and release then follows a clock edge. With ``rst_n`` first sampled low at edge k, both links transfer as usual up to edge k+2, and ``in_ready``, ``out_valid``, ``out_first``, ``out_last``, ``out_data``, ``out_group`` and ``cfg_err`` are low after edge k+2 and change only on rising edges within their port budgets. The engine is cleared after edge k+2, so no transfer is taken by logic in reset. Reset acts on the engine alone. Its partners need no reset with it, because the engine resynchronizes on the next ``in_first`` and every output group carries its number on ``out_group``. A group cut by the reset ends without ``out_last``, and the store drops it. The configuration registers return to their reset values, so the source must send its configuration again, and the controller that drives ``rst_n`` must restart it, since nothing at the ports shows that a reset took place. Counting the first edge at which ``rst_n`` is sampled high as edge 1, ``in_ready`` rises after edge 6 at the earliest and ``bist_en`` is first sampled at edge 5. The block bounds ``rst_n`` by one period from the port to the synchronizer without clock latency, which the models show as a setup check against ``clk``; the chip can leave that check out.
 
-With ``test_mode`` = 1 the synchronizer is bypassed and ``rst_n`` reaches every register directly, and every clock gate is open. The chip holds ``test_mode`` and ``scan_en`` at 0 in mission mode.
+With ``test_mode`` = 1 the synchronizer is bypassed and ``rst_n`` reaches every register directly, and every clock gate is open. The function is then that of mission mode, except that ``rst_n`` acts on every register at once. The chip holds ``test_mode`` and ``scan_en`` at 0 in mission mode.
 
 Output link rule
 ================
 
-``out_ready`` must not depend on ``out_valid``. A low ``out_ready`` stops the whole engine on the next cycle, its input included, so ``out_valid`` cannot rise while ``out_ready`` waits for it, and the engine and the precoder would wait on each other from reset on. The precoder may lower ``out_ready`` at any time and for any number of cycles. ``out_ready`` is registered at the east port, and the engine holds on the next edge, without losing or repeating a beat.
+``out_ready`` must not depend on ``out_valid``. A low ``out_ready`` stops the whole engine on the next cycle, its input included, so ``out_valid`` cannot rise while ``out_ready`` waits for it, and the engine and the precoder would wait on each other from reset on. The precoder may lower ``out_ready`` at any time and for any number of cycles. ``out_ready`` is registered in ``ready_q``, the first flop after the pin with no logic before it, and the engine holds on the next edge, without losing or repeating a beat. ``ready_q`` does not stand beside its pin: the placement puts it 1,421 um west and 570 um north of it, where the three logic bands meet, so that the enable tree reaches every band without a detour, and the port's path takes that way within its 3.0 ns input budget (hand-off DEF of so_release22).
 
 Scan
 ====
 
-The block has eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location from ``sg13g2_sdfrbpq`` flops. In release 2.1 they hold 1,106 or 1,107 flops each (floorplan and scan targets check of so_release21), and in release 1.0 1,110 or 1,111 (so_signoff4). Release 2.0's chains passed the same check of so_release20b, and their lengths are not recorded. The 120 spare flops are in no chain: their clock, reset and data pins are tied until a fix in metal uses them, and such a flop stays unscanned. With ``test_mode`` = 1 every clock gate is open and the reset synchronizer is bypassed, and with ``scan_en`` = 1 the chains shift. Shift is timed at 25 MHz. Capture, with ``scan_en`` = 0 and ``test_mode`` = 1, is not timed as a mode of its own. The SRAM macros are not in the chains and are tested through BIST.
+The block has eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location from ``sg13g2_sdfrbpq`` flops. In releases 2.1 and 2.2 they hold 1,106 or 1,107 flops each (floorplan and scan targets checks of so_release21 and so_release22), and in release 1.0 1,110 or 1,111 (so_signoff4). Release 2.0's chains passed the same check of so_release20b, and their lengths are not recorded. The 120 spare flops are in no chain: their clock, reset and data pins are tied until a fix in metal uses them, and such a flop stays unscanned. With ``test_mode`` = 1 every clock gate is open and the reset synchronizer is bypassed, and with ``scan_en`` = 1 the chains shift. ``rst_n`` is held high during shift. Shift is timed at 25 MHz. Capture, with ``scan_en`` = 0 and ``test_mode`` = 1, is not timed as a mode of its own. The SRAM macros are not in the chains and are tested through BIST.
 
 BIST
 ====

@@ -72,13 +72,13 @@ The mutant draw of the merged RTL caught 27 of 30 and 18 of 20 (run func22). Its
      - 12, all passing
    * - Line coverage
      - 98.5% (1,072/1,088)
-     - 98.6% (1,088/1,104)
+     - 98.6% (1,088/1,104); 98.6% (1,101/1,117) in so_release22
    * - Branch coverage
      - 98.4% (603/613)
-     - 98.4% (606/616)
+     - 98.4% (606/616); 98.4% (609/619) in so_release22
    * - Mutants, all and control
      - 28/30, 18/20
-     - 27/30, 18/20 (before the test-mode check)
+     - 27/30, 18/20 before the test-mode check; 28/30, 18/20 in so_release22
 
 Stall timing check
 ------------------

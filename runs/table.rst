@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. layout.png beside this table is the picture of release 2.1's hand-off (fl21_5, rebuilt by so_release21) that ``make spare-picture PICTURE_PNG=runs/layout.png`` draws: 640 pixels wide, signal wiring hidden, the flop of each of the 120 spare clusters marked, each side's span of pins named inside the frame with its length in um, reduced to 32 colors. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own timing unless the row says sign-off. Area is cell area without fill, macros apart (1.222 mm2).
+One row a run that decided something. layout.png beside this table is the picture of release 2.2's hand-off (fl22_1, rebuilt by so_release22) that ``make spare-picture PICTURE_PNG=runs/layout.png`` draws: 640 pixels wide, signal wiring hidden, the flop of each of the 120 spare clusters marked, each side's span of pins named inside the frame with its length in um, reduced to 32 colors. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own timing unless the row says sign-off. Area is cell area without fill, macros apart (1.222 mm2).
 
 .. list-table::
    :header-rows: 1
@@ -556,3 +556,63 @@ One row a run that decided something. layout.png beside this table is the pictur
      - 0
      - 1.496
      - signoff_release21.rst (13 passed, 0 failed, 14 min 10 s)
+   * - fl22_0
+     - bef4f7f (reset repair, hold from ``sync_q``)
+     - hand-off
+     - not signed off
+     -
+     -
+     -
+     -
+     -
+     - release22_layout.rst (its hold replaced after review R60)
+   * - fl22_1, so_t22_1
+     - c8adc0a / 7e02b70
+     - hand-off, timing sign-off
+     - +0.207 (sign-off)
+     - 0
+     - +0.075
+     - none
+     - 0
+     - 1.487
+     - release22_layout.rst
+   * - so_drc_extra22
+     - fl22_1
+     - DRC, 862 main and extra rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - signoff_release22.rst (2,431 s)
+   * - so_release22a
+     - fd1d92e
+     - release sign-off
+     - +0.207 (sign-off)
+     - 0
+     - +0.075
+     - none
+     - 0
+     - 1.487
+     - signoff_release22.rst (FAIL: record against release 2.0's baseline, late-hold stall check in four states)
+   * - so_rec22
+     - fd1d92e build
+     - sign-off with --record
+     - +0.207 (sign-off)
+     - 0
+     - +0.075
+     - none
+     - 0
+     - 1.487
+     - signoff_release22.rst (baseline renewed)
+   * - so_release22
+     - a572b4e / 1f42b92
+     - release sign-off from an empty build
+     - +0.207 (sign-off)
+     - 0
+     - +0.075
+     - none
+     - 0
+     - 1.487
+     - signoff_release22.rst (SIGNOFF PASS, 31 checks, every own check, 2,089 s)

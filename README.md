@@ -1,10 +1,10 @@
 # malatya-vpc
 
-malatya-vpc is the precoder coefficient engine of a 16-line VDSL2 vectoring processor. For each of the 4,096 tones it takes the 16x16 complex channel matrix H from the estimation memory, forms the diagonal-dominant first-order inverse P = I + A + A^2 with A = -D^-1 (H - D), and hands P to the precoder's coefficient store in complete two-tone groups. Eight multiply-accumulate lanes square A while a reciprocal unit and a normalizer prepare the next rows, and two shadow banks release each group whole. It is one flat block, `malatya_vpc`, in IHP SG13G2 at 132.48 MHz, with eleven two-port SRAM macros and 87,316 synthesized standard cells.
+malatya-vpc is the precoder coefficient engine of a 16-line VDSL2 vectoring processor. For each of the 4,096 tones it takes the 16x16 complex channel matrix H from the estimation memory, forms the diagonal-dominant first-order inverse P = I + A + A^2 with A = -D^-1 (H - D), and hands P to the precoder's coefficient store in complete two-tone groups. Eight multiply-accumulate lanes square A while a reciprocal unit and a normalizer prepare the next rows, and two shadow banks release each group whole. It is one flat block, `malatya_vpc`, in IHP SG13G2 at 132.48 MHz, with eleven two-port SRAM macros and 87,283 synthesized standard cells.
 
-![Hand-off layout of release 2.1: macro rows, logic bands, TopMetal1 straps, the 120 spare clusters, pin sides](runs/layout.png)
+![Hand-off layout of release 2.2: macro rows, logic bands, TopMetal1 straps, the 120 spare clusters, pin sides](runs/layout.png)
 
-**Status: release 2.1, signed off.** Release 2.1 is a new layout of release 2.0's function on the same outline, pins and clock, with 120 clusters of spare cells in the base layers, so that a later fix can be made in metal alone (doc/plan.rst, Spare cells and metal-only changes). Its one RTL change makes each test-mode select of the reset synchronizer one kept multiplexer cell, so that sign-off's crossing search needs no entry beyond the synchronizer's reset scheme (doc/plan.rst, Reset; RTL frozen at c7c88fb). `make signoff SIGNOFF_ARGS=--release` in a fresh clone of commit 40a3ba0 with an empty build folder ended `SIGNOFF PASS malatya_vpc: 31 passed` with every own check passing (run so_release21, runs/signoff_release21.rst). The figures below come from that commit; later commits change only documents and records.
+**Status: release 2.2, signed off.** Release 2.2 is a new layout on release 2.1's outline, pins, clock and spare clusters with three repairs at the ports (doc/plan.rst; runs/release22_repairs.rst). A group start that finds a wrong configuration register now gives that group the reset values, as the VDSL2 vectoring requirements state (Configuration). A BIST strobe sampled while `bist_en` is low does nothing (BIST). The reset is sampled by the synchronizer in mission mode and a link hold clears the link port registers one edge before the core's reset, so no link output changes between clock edges and no transfer is taken by logic in reset (Reset). The RTL is frozen at a572b4e. `make signoff SIGNOFF_ARGS=--release` in a fresh clone of commit 1f42b92 with an empty build folder ended `SIGNOFF PASS malatya_vpc: 31 passed` with every own check passing (run so_release22, runs/signoff_release22.rst). The figures below come from that commit; later commits change only documents and records.
 
 | Release | Commit | Rebuild in a fresh clone | Sign-off configuration | Run |
 |---|---|---|---|---|
@@ -12,37 +12,39 @@ malatya-vpc is the precoder coefficient engine of a 16-line VDSL2 vectoring proc
 | 1.1 | 8a4be8a (sources of c8786b2) | `make eco1-signoff SIGNOFF_ARGS=--release` (87 minutes beside a CI run) | signoff/malatya_vpc_eco1.toml, an ECO on release 1.0's layout | so_release11 |
 | 2.0 | 80e2d88 | `make signoff SIGNOFF_ARGS=--release` (62 minutes, so_release20b) | signoff/malatya_vpc.toml | so_release20b |
 | 2.1 | 40a3ba0 | `make signoff SIGNOFF_ARGS=--release` (31 minutes, so_release21) | signoff/malatya_vpc.toml | so_release21 |
+| 2.2 | 1f42b92 | `make signoff SIGNOFF_ARGS=--release` (35 minutes, so_release22) | signoff/malatya_vpc.toml | so_release22 |
 
-Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits. Release 2.0's configuration still lists the reciprocal's reset select as a crossing, and its floorplan has no spare cells. The ECO plan and stage scripts of release 1.1 (flow/eco_cone.py, flow/eco_apply.tcl) stay for a later ECO.
+Releases 1.0 to 2.1 are rebuilt from their own commits. Their record check compares with the baseline of their own time: release 2.2's run renewed runs/signoff.csv (so_rec22). Release 2.2 was laid out anew rather than as a metal-only change, since its repairs need about 90 cells at the link ports and in `vpc_cfg`, more than the spare clusters within reach hold (doc/plan.rst, Spare cells and metal-only changes). The ECO plan and stage scripts of release 1.1 (flow/eco_cone.py, flow/eco_apply.tcl) stay in the tree for a later ECO; they run at release 1.1's commit (c8786b2), not in the build or CI.
 
 ## Targets and results
 
-Figures come from so_release21 unless the row names another run. The record check compared them with release 2.0's baseline (runs/signoff.csv, so_rec20), each within 2%; the baseline was not renewed. The release run's hand-off DEF (SHA-256 5af8ad0e...) equals that of fl21_5, on which the kit's extra DRC rules ran.
+Figures come from so_release22 unless the row names another run. The record check compared them with the baseline that so_rec22 renewed on the same layout (runs/signoff.csv). The release run's hand-off DEF (SHA-256 bd2d779e...) equals that of fl22_1, on which the kit's extra DRC rules ran (so_drc_extra22).
 
-| Target | Specification | Release 2.1 | Release 2.0 (so_release20b) |
+| Target | Specification | Release 2.2 | Release 2.1 (so_release21) |
 |---|---|---|---|
-| Power over the busy window, typical corner | at most 139.0 mW (goal) | 135.31 mW; the spare cells add 0.00015 mW of leakage and no dynamic power | 133.58 mW |
-| Idle standard-cell power | at most 15% of the sustained workload's | 6.03% (5.964 of 98.884 mW): clock tree 3.838, registers on the free clock 2.107, behind the gates 0.000, leakage 0.020 mW; SRAM standby 0.002 mW apart | 6.44% |
-| Clock, setup at slow_1p08V_125C, func | 7.548 ns, no negative slack | +0.108 ns | +0.177 ns |
-| Setup at typical and fast, func | no negative slack | +1.589 and +2.173 ns | +1.667 and +2.227 ns |
-| Hold at fast_1p32V_m40C, both modes | no negative slack | +0.078 ns | +0.082 ns |
-| Scan shift at 25 MHz | no negative slack | +16.197 ns setup at slow, +0.078 ns hold at fast | +15.909 ns |
+| Power over the busy window, typical corner | at most 139.0 mW (goal) | 131.88 mW | 135.31 mW |
+| Idle standard-cell power | at most 15% of the sustained workload's | 6.22% (5.950 of 95.664 mW): clock tree 3.812, 364 registers on the free clock 2.118, behind the gates 0.000, leakage 0.019 mW; SRAM standby 0.002 mW apart | 6.03% |
+| Clock, setup at slow_1p08V_125C, func | 7.548 ns, no negative slack | +0.207 ns | +0.108 ns |
+| Setup at typical and fast, func | no negative slack | +1.786 and +2.440 ns | +1.589 and +2.173 ns |
+| Hold at fast_1p32V_m40C, both modes | no negative slack | +0.075 ns | +0.078 ns |
+| Scan shift at 25 MHz | no negative slack | +16.107 ns setup at slow, +0.075 ns hold at fast | +16.197 ns |
 | Port budgets, slew, capacitance, fanout | the specification's and Liberty's | met, both modes, every corner | met |
 | Throughput | at most 512 cycles a tone | 512 | 512 |
-| Stall, function | every register, SRAM enable and clock-gate enable holds on the edge after the `out_ready` port register falls | every core register and enable checked on every edge of every stall run; all checks fail on a copy whose hold comes one cycle late; the 120 spare flops are counted apart, since their inputs are tied | same |
-| Stall, timing at slow | one cycle from the port register to every flop, SRAM and clock gate | +0.723 ns to flops (7,566 reached), +1.020 ns to bank enables (44), +0.770 ns to the 86 core gate enables, whose clock comes 1.067 ns ahead; 618 loads, 201 repeaters, at most 15 deep | +0.588, +0.849, +0.266 ns |
-| Static IR drop | at most 3% per rail | 0.236% on VDD (2.83 mV), 0.155% on VSS (1.86 mV) | 0.077% and 0.149% |
-| DRC and LVS | clean | clean: DRC with the kit's 590 main rules, and with its 862 main and extra rules on the same geometry (so_drc_extra21b); LVS 228,446 instances, 110,195 nets, 197 ports | clean |
-| Equivalence | final netlist equal to the RTL | proved equal to synthesis (8,863 registers), and to the RTL for every output, clock, reset and macro input and 7,674 of 8,863 registers' next states, the rest in 64 random runs of 20,000 cycles; the spare cells are no point of either | proved |
-| Crossings | only the synchronizer's reset scheme listed | 3 of 3; `rst_n` reaches only the synchronizer's two flops | 3 of 3 with an entry for the reciprocal's select |
-| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 98.5% (1,072 of 1,088) and 98.4% (603 of 613); 28 of 30, 18 of 20 in control | 98.5%, 98.4%; 27 and 18 |
-| Size and area | at most 180,000 cells; die at most 3,950,000 um2 | 87,305 cells synthesized by sign-off's count, 1.496 mm2 of cells placed with the spares, 70.4% of the core; die 3,949,009 um2 | 87,244; 1.479 mm2, 69.9% |
-| Spare cells | about 1% of the synthesized cells, at most 2% of the placed cell area, every logic cell within 200 um of a spare flop | 120 clusters, 960 spare cells (1.10% of 87,305) and 360 ties; 15,019 um2, 1.00% of the placed cell area; farthest logic cell 176 um from a spare flop | none |
-| Abstract | release 2.0's outline, pins, pin order and supply pins | equal; the antenna figures of 195 pins differ | equal to release 1.1's |
-| Clock | mean register arrival, port registers near it | mean 2.660 ns at slow, 1.178 ns at fast, port registers within 0.278 ns; the models' late arrival at their reference register 2.793 ns at slow | 2.283 ns, 0.997 ns; 2.397 ns |
-| CI | within 30 minutes on an idle machine | 14 min 10 s in a dry run of commit ff21e36 from a fresh clone with an empty HOME (13 passed, 0 failed, same hand-off DEF) | 28 min 41 s |
+| Reset at the links | no port accepts a transfer while the logic behind it is in reset; what an engine-only reset does is specified | `rst_n` reaches only the synchronizer's data input in mission mode; every link output changes on a clock edge through timed paths, held from one edge before the core's reset until its release; bench runs check it at the ports | outputs cleared asynchronously |
+| Stall, function | every register, SRAM enable and clock-gate enable holds on the edge after the `out_ready` port register falls | every core register and enable checked on every edge of every stall run; all checks fail on a copy whose hold comes one cycle late; the 120 spare flops are counted apart | same |
+| Stall, timing at slow | one cycle from the port register to every flop, SRAM and clock gate | +0.366 ns to flops (7,567 reached), +1.128 ns to bank enables (44), +0.523 ns to the 86 core gate enables, whose clock comes 0.856 ns ahead; 615 loads, 189 repeaters, at most 14 deep; the check now fails on a negative or missing slack | +0.723, +1.020, +0.770 ns |
+| Static IR drop | at most 3% per rail | 0.103% on VDD (1.23 mV), 0.193% on VSS (2.31 mV) | 0.236% and 0.155% |
+| DRC and LVS | clean | clean: DRC with the kit's 590 main rules, and with its 862 main and extra rules on the same geometry (so_drc_extra22); LVS 227,795 instances, 110,165 nets, 197 ports | clean |
+| Equivalence | final netlist equal to the RTL | proved equal to synthesis (8,866 registers), and to the RTL for every output, clock, reset and macro input and 7,689 of 8,866 registers' next states, the rest in 64 random runs of 20,000 cycles | proved |
+| Crossings | only the synchronizer's scheme listed | 3 of 3; `rst_n` reaches only the synchronizer's first flop | 3 of 3 |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 98.6% (1,101 of 1,117) and 98.4% (609 of 619); 28 of 30, 18 of 20 in control | 98.5%, 98.4%; 28 and 18 |
+| Size and area | at most 180,000 cells; die at most 3,950,000 um2 | 87,283 cells synthesized, 1.487 mm2 of cells placed with the spares, 70.1% of the core; die 3,949,009 um2 | 87,305; 1.496 mm2, 70.4% |
+| Spare cells | about 1% of the synthesized cells, at most 2% of the placed cell area, every logic cell within 200 um of a spare flop | 120 clusters, 960 spare cells and 360 ties; 15,019 um2, 1.01% of the placed cell area; farthest logic cell 176 um from a spare flop | 1.00%, 176 um |
+| Abstract | release 2.0's outline, pins, pin order and supply pins | equal; the antenna figures of 193 pins differ | equal; 195 pins differ |
+| Clock | mean register arrival, port registers near it | mean 2.543 ns at slow, 1.115 ns at fast, port registers within 0.165 ns; the models' late arrival at their reference register 2.671 ns at slow | 2.660 ns, 1.178 ns; 2.793 ns |
+| CI | within 30 minutes on an idle machine | dry run of this release in runs/signoff_release22.rst | 14 min 10 s |
 
-The own checks of `make signoff` cover what sign-off does not measure: the floorplan and scan targets with the spare cells, the four-state reset, scan shift through every chain, the idle power ratio, the power breakdown, the stall hold and late-hold checks, the stall timing and the abstract against release 2.0's.
+The own checks of `make signoff` cover what sign-off does not measure: the floorplan and scan targets with the spare cells, the four-state reset (link outputs known from the third edge of a power-up reset), scan shift through every chain, the idle power ratio, the power breakdown, the stall hold and late-hold checks, the stall timing, which judges its own slacks, and the abstract against release 2.0's.
 
 ### Spare cells
 
@@ -50,46 +52,47 @@ Each of the 120 clusters holds one `sg13g2_dfrbpq_1`, two `inv_1`, an `a22oi_1`,
 
 ### Power by part
 
-`make power-breakdown` splits the busy window's power by kind at the typical corner (runs/power_breakdown.rst). Release 1.1 is run pb_release11 on so_release11's layout; release 2.0 is run pb_release20 on fl2_4's layout, the same DEF as so_release20b; release 2.1 is the power breakdown own check of so_release21.
+`make power-breakdown` splits the busy window's power by kind at the typical corner (runs/power_breakdown.rst). Release 1.1 is run pb_release11 on so_release11's layout; release 2.0 is run pb_release20 on fl2_4's layout, the same DEF as so_release20b; release 2.1 is the power breakdown own check of so_release21, and release 2.2 that of so_release22.
 
-| Kind (mW) | Release 1.1 (pb_release11) | Release 2.0 (pb_release20) | Release 2.1 (so_release21) |
-|---|---|---|---|
-| Clock-tree buffers | 20.55 | 16.62 | 18.62 |
-| Clock gates | 0.14 | 0.35 | 0.35 |
-| Register clock pins | 37.97 | 22.58 | 22.58 |
-| Registers, rest | 20.67 | 18.61 | 18.42 |
-| Combinational logic | 39.16 | 39.15 | 38.91 |
-| SRAM macros | 35.31 | 35.31 | 35.31 |
-| Leakage | 0.02 | 0.02 | 0.02 |
-| Total of the breakdown | 153.82 | 132.63 | 134.19 |
-| Sign-off's power check | 154.65 (so_release11) | 133.58 (so_release20b) | 135.31 (so_release21) |
+| Kind (mW) | Release 1.1 (pb_release11) | Release 2.0 (pb_release20) | Release 2.1 (so_release21) | Release 2.2 (so_release22) |
+|---|---|---|---|---|
+| Clock-tree buffers | 20.55 | 16.62 | 18.62 | 15.55 |
+| Clock gates | 0.14 | 0.35 | 0.35 | 0.34 |
+| Register clock pins | 37.97 | 22.58 | 22.58 | 22.59 |
+| Registers, rest | 20.67 | 18.61 | 18.42 | 18.33 |
+| Combinational logic | 39.16 | 39.15 | 38.91 | 38.83 |
+| SRAM macros | 35.31 | 35.31 | 35.31 | 35.32 |
+| Leakage | 0.02 | 0.02 | 0.02 | 0.02 |
+| Total of the breakdown | 153.82 | 132.63 | 134.19 | 130.98 |
+| Sign-off's power check | 154.65 (so_release11) | 133.58 (so_release20b) | 135.31 (so_release21) | 131.88 (so_release22) |
 
-In release 2.0 the BIST gates saved 9.13 mW, the row buffer gates 6.39 mW and the lane group gates 6.48 mW, against 6 to 7, 5 and 6 mW expected. Release 2.1's 1.56 mW more lies in the clock-tree buffers: the tree on the new floorplan has one more level (runs/release21_layout.rst).
+In release 2.0 the BIST gates saved 9.13 mW, the row buffer gates 6.39 mW and the lane group gates 6.48 mW, against 6 to 7, 5 and 6 mW expected. Release 2.1's 1.56 mW more lay in the clock-tree buffers, whose tree had one more level (runs/release21_layout.rst). Release 2.2's clock-tree buffers take 3.07 mW less, with a mean arrival 0.12 ns earlier at slow; the cause was not analysed.
 
 ## Hand-off views
 
-`make views` writes the views of the hand-off layout into `build/flow/views` and reads each back: the GDS, the LEF abstract, Liberty models at slow_1p08V_125C and fast_1p32V_m40C, the final netlist with and without supply pins, SPEF of both corners, and standalone SDC of the `func` and `shift` modes. The LEF and both Liberty models of release 2.1 are committed in views/, and every sign-off compares them with a fresh build. For the chip, the outline, pins, pin order and supply straps are release 2.0's, while the Liberty timing and power, the GDS, the netlists (which now hold the spare cells) and the SPEF change (doc/integration.rst).
+`make views` writes the views of the hand-off layout into `build/flow/views` and reads each back: the GDS, the LEF abstract, Liberty models at slow_1p08V_125C and fast_1p32V_m40C, the final netlist with and without supply pins, SPEF of both corners, and standalone SDC of the `func` and `shift` modes. The LEF and both Liberty models of release 2.2 are committed in views/, and every sign-off compares them with a fresh build. For the chip, the outline, pins, pin order and supply straps are release 2.0's, while the Liberty timing and power, the GDS, the netlists and the SPEF change, and so does what the chip must do with `rst_n` (doc/integration.rst).
 
 ## Closed and open
 
-Closed in release 2.1:
+Closed in release 2.2:
 
-- Spare cells: 120 clusters planned in the specification from the control logic's cell mix and release 1.1's change, reviewed with five late fixes before the flow change (R44 to R54), entered in the floorplan and held by the floorplan and scan check in CI.
-- The reset test selects are one kept multiplexer cell each, and the configuration lists only the synchronizer's reset scheme (crossings 3 of 3).
-- The integration notes' unfilled power figure of release 2.0 is filled, and scripts/check_documents.sh, run in CI, fails on any such marker in the README, doc/, views/ and runs/.
-- The specification's floorplan and clocking sections give the release layout's figures with their runs, and mark planned figures as plans.
-- A clock tree cell fed across a macro row moves to a net of its arrival on its own side, and the detours stage gives a repeater to a net on a failing path that the ECO stage routed round a macro row (runs/release21_layout.rst).
+- A group start that finds a wrong configuration register gives that group alone the reset values and leaves the working set as it was, as the VDSL2 vectoring requirements (Function) state. The reference model, its self-test, the cases and the specification follow (design review R57).
+- `bist_we` and `bist_re` sampled with `bist_en` low do nothing (R58).
+- The reset asserts on clock edges in mission mode. The link port registers change only on a clock edge, through a link hold that lasts from one edge before the core's reset until its release, however short the pulse (R59, R60). The testbench checks the link outputs against the clock edges and counts transfers at the ports whatever `rst_n` is, and the four-state check starts the clock on the unknown state with `rst_n` low.
+- `make stall-timing` judges its own slacks and fails on a negative or missing one.
+- The specification's front-end rate, the place of the `out_ready` register, the timing of `cfg_err`, the end of a reset, test mode and the reset of `bist_rdata` are stated as measured (runs/release22_documents.rst).
 
 Open, and not checked:
 
-- The spares entered in the floorplan after a trial of the sign-off checks that could object; the way through synthesis was not tried. A used spare flop is outside the scan chains, and the floorplan check does not name its RTL register, which the fix's record must give (R51). The five late fixes of the design review were worked on the trial layout's clusters against release 2.0's slack; their equivalence and frozen checks come with a real fix and were not run (R44 to R50).
-- The clock tree's insertion delay rose by about 0.38 ns at slow (mean arrival 2.660 ns against 2.283 ns), with one more tree level on the floorplan with spares, and the models carry it to the chip. Four tree cells fed across a macro row found no net on their side and stayed.
-- The VDSL2 vectoring requirements (Function) still say that a mismatch reverts the group to reset values. Releases 1.1 to 2.1 depart from that text by design (R23); release 1.0 follows it.
-- The BIST gates do not follow the stall rule: their exit count of seven edges can overlap the first traffic after BIST (R38). No core state is behind them.
-- A reset in test mode with no clock edge is reasoned about (R39) but not simulated.
+- At power-up the clock must run while `rst_n` is low: with the clock stopped the block is not reset, and its link outputs are unknown until the third edge with `rst_n` low. No asynchronous path for a reset with the clock stopped is kept, because it would let link outputs change between edges (doc/plan.rst, Reset).
+- `bist_rdata` is still cleared between edges by a reset; a reset ends a BIST session (R63). The BIST select, address and data registers still load while `bist_en` is low, which opens one macro's BIST gate for a cycle at the next entry with no access.
+- No bench case resets the block during a stall, during BIST or next to an erroneous group start, and none leaves test mode with `rst_n` high (R64 to R66, R70). The controller of `rst_n` must restart the source's configuration after a reset, since nothing at the ports shows one (R68).
+- The bound that the interface gives for `cfg_err`'s delay by the front end (7 cycles) is the most that the bench's runs showed, not a proved bound.
+- The spares entered in the floorplan after a trial of the sign-off checks that could object; the way through synthesis was not tried. A used spare flop is outside the scan chains, and the floorplan check does not name its RTL register (R51). Release 2.2's repairs were laid out anew, so no fix has yet used the spares.
+- The BIST gates do not follow the stall rule: their exit count of seven edges can overlap the first traffic after BIST (R38). A reset in test mode with no clock edge is reasoned about (R39) but not simulated.
 - Metal density (the block carries no fill, and sign-off's DRC leaves density out), the inside of the SRAM macros in DRC and LVS, gate-level simulation with delays, and scan capture as a timed mode. The equivalence proof holds `scan_en` at 0.
 - The antenna figures of the LEF beyond gate and diode areas are the layout tool's own and were not compared with the layout.
-- `make layout-picture` needs ImageMagick's `convert`, which CI does not use, and flow/layout_picture.tcl relies on variable names inside flow/picture.tcl. The committed 1.1 Liberty models duplicated 1.0's byte for byte; only release 2.1's models are committed now.
+- `make layout-picture` needs ImageMagick's `convert`, which CI does not use, and flow/layout_picture.tcl relies on variable names inside flow/picture.tcl.
 
 Records of every run that decided something are in runs/, with runs/table.rst as the index.
 
@@ -103,7 +106,7 @@ Records of every run that decided something are in runs/, with runs/table.rst as
 | `make views` | The hand-off views, each read back |
 | `make check-floorplan`, `make check-floorplan-faults` | Floorplan, scan and spare cell targets on the placed design, and the same check on two faulty copies of the DEF, on which it must fail |
 | `make netlist-checks` | Four-state reset check, scan shift through every chain, idle power ratio |
-| `make check-stall-hold`, `make check-stall-late`, `make stall-timing` | The stall assertions against every register and gate, the same assertions on a copy whose hold comes one cycle late, and the timing of the run enable from the `out_ready` port register |
+| `make check-stall-hold`, `make check-stall-late`, `make stall-timing` | The stall assertions against every register and gate, the same assertions on a copy whose hold comes one cycle late, and the timing of the run enable from the `out_ready` port register, which fails on a negative or missing slack |
 | `make check-equiv` | Equivalence of the final netlist with the RTL, scan shift held off |
 | `make power-breakdown` | Power of a routed netlist over the busy window, by unit and by kind, with sign-off's typical parasitics |
 | `make check-abstract` | The LEF of the build against release 2.0's committed abstract |
@@ -128,4 +131,4 @@ The tools needed are the installed synthesis, place-and-route, simulation and eq
 | tools/ | Everything specific to the installed tools |
 | scripts/ | Own checks and the CI driver |
 | signoff/ | Sign-off configuration, the specification's limits and the list of open items (pending) |
-| views/ | Committed LEF abstract and Liberty models of release 2.1, generated by `make views`, and release 2.0's abstract, which the pins follow |
+| views/ | Committed LEF abstract and Liberty models of release 2.2, generated by `make views`, and release 2.0's abstract, which the pins follow |

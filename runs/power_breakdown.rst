@@ -246,3 +246,41 @@ The power breakdown own check of so_release21 (``scripts/power_breakdown.py`` on
      - 134.19
 
 The 1,320 spare cells form a unit of their own and take 0.00015 mW, all leakage: their inputs are tied and their flops' clock pins tied low. The 2.00 mW more in the clock-tree buffers comes with the new tree, which has one more level on the path to the mean register (runs/release21_layout.rst); the tree's split by unit was not analysed further.
+
+Release 2.2
+-----------
+
+The power breakdown own check of so_release22 against that of so_release21, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 2.1 (so_release21)
+     - Release 2.2 (so_release22)
+   * - Clock-tree buffers
+     - 18.62
+     - 15.55
+   * - Clock gates
+     - 0.35
+     - 0.34
+   * - Register clock pins
+     - 22.58
+     - 22.59
+   * - Registers, rest
+     - 18.42
+     - 18.33
+   * - Combinational logic
+     - 38.91
+     - 38.83
+   * - SRAM macros
+     - 35.31
+     - 35.32
+   * - Leakage
+     - 0.02
+     - 0.02
+   * - Total
+     - 134.19
+     - 130.98
+
+The repairs add little: the reset wrapper takes 0.37 mW in all (0.23 mW of it in its tree buffers) and ``u_cfg`` 0.13 mW. The 3.07 mW less in the clock-tree buffers comes with a tree of 1,995 buffers and inverters against 2,071 and a mean arrival 0.12 ns earlier at slow; which part of the tree changed was not analysed.

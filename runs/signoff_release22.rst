@@ -92,6 +92,29 @@ Figures
 
 The mutant draw caught 28 of 30 and 18 of 20. The survivor of func22 on the test-mode clear (runs/release22_repairs.rst) is caught since the bench's test-mode reset waits for ``in_ready``. The four survivors are those of earlier draws (runs/mutants.rst): ``u_norm.wr_col[0]`` stuck at 1 in lane 5's enable, lane 2's ``shift_count_q[2]`` stuck at 0, ``u_norm.s1_valid_q`` inverted in ``busy``, and lane 7's ``shift_q`` stuck at 1.
 
+CI dry run
+----------
+
+Commit cd1dadb: ``.ci/run`` in a fresh clone with an empty build folder, an empty HOME and no other environment than the search path and the kit and flow roots, on an otherwise idle machine after so_release22 had ended. 13 passed, 0 failed, in 14 minutes 7 seconds (847 s; the driver's own count 846 s). Its flow built the same hand-off DEF (bd2d779e...).
+
+.. code-block:: text
+
+   === documents: pass (0 s)
+   === place: pass (61 s)
+   === floorplan: pass (7 s)
+   === floorplan-faults: pass (12 s)
+   === stall-hold: pass (1 s)
+   === early: pass (118 s)
+   === function: pass (211 s)
+   === model: pass (1 s)
+   === stall-late: pass (2 s)
+   === flow: pass (415 s)
+   === equiv: pass (50 s)
+   === layout-timing: pass (292 s)
+   === layout: pass (370 s)
+   wall time 846 s (14 min 6 s)
+   13 passed, 0 failed
+
 Not run or not checked
 ----------------------
 

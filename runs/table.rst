@@ -616,3 +616,13 @@ One row a run that decided something. layout.png beside this table is the pictur
      - 0
      - 1.487
      - signoff_release22.rst (SIGNOFF PASS, 31 checks, every own check, 2,089 s)
+   * - CI dry run, commit cd1dadb (idle machine)
+     - a572b4e / cd1dadb
+     - route, equivalence, layout sign-off
+     - +0.207 (sign-off)
+     - 0
+     - +0.075
+     - none
+     - 0
+     - 1.487
+     - signoff_release22.rst (13 passed, 0 failed, 14 min 7 s)

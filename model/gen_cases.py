@@ -421,7 +421,7 @@ def saturate():
 
 def reset():
     case = Case("reset", 108)
-    for number in range(12):
+    for number in range(18):
         case.group(0x500 + 3 * number)
     case.write()
 

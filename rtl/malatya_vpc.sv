@@ -582,18 +582,28 @@ module malatya_vpc #(
   // CHECKS
   // Each check waits until the reset wrapper's flops are known: in a four-state simulation every register is
   // unknown until the clock has taken rst_n through the synchronizer.
+  // A check that compares two edges skips a pair with a reset in test mode between them, which clears the
+  // block with no edge. The synchronizer's flops shift on every edge, so one found low where the flop before
+  // it was high at the previous edge was cleared between the two.
+  let cleared_between_edges = |($past({u_reset_sync.meta_q, u_reset_sync.sync_q, u_reset_sync.core_q}) &
+    ~{u_reset_sync.sync_q, u_reset_sync.core_q, u_reset_sync.link_q});
+
   // Every core gate and every functional SRAM access waits for run. BIST uses the macros' own test ports, so it is not checked here.
   // The front-end gates also open while the core is in reset, so that registers with nonzero reset values are cleared in simulation.
   core_gates_hold: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q})) !rst_branch_n[RST_IN_LINK] || run || !(u_in_link.u_gate.enable | u_cfg.u_gate.enable | u_recip.u_gate.enable | u_norm.u_gate.enable | u_array.u_gate.enable | u_combine.u_gate.enable | u_out_link.u_core_gate.enable));
 
   // No link output is high while the unit behind it is in reset. In mission mode the link hold comes one edge
-  // before the unit's reset and lasts while it is asserted.
+  // before the unit's reset and lasts while it is asserted. A unit's reset that falls in test mode, or as
+  // test mode ends, finds the link port registers cleared by test mode.
   in_link_idle_in_reset: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q})) rst_branch_n[RST_IN_LINK] || !in_ready);
   out_link_idle_in_reset: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q})) rst_branch_n[RST_OUT_LINK] || !out_valid);
   cfg_idle_in_reset: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q})) rst_branch_n[RST_CFG] || !cfg_err);
-  in_link_held_first: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || test_mode) $fell(rst_branch_n[RST_IN_LINK]) |-> $past(!link_run));
-  out_link_held_first: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || test_mode) $fell(rst_branch_n[RST_OUT_LINK]) |-> $past(!link_run));
-  cfg_held_first: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || test_mode) $fell(rst_branch_n[RST_CFG]) |-> $past(!link_run));
+  in_link_held_first: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || test_mode) $fell(rst_branch_n[RST_IN_LINK]) && !$past(test_mode) && !cleared_between_edges |->
+    $past(!link_run));
+  out_link_held_first: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || test_mode) $fell(rst_branch_n[RST_OUT_LINK]) && !$past(test_mode) && !cleared_between_edges |->
+    $past(!link_run));
+  cfg_held_first: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || test_mode) $fell(rst_branch_n[RST_CFG]) && !$past(test_mode) && !cleared_between_edges |->
+    $past(!link_run));
   link_held_in_reset: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || test_mode)
     !(rst_branch_n[RST_IN_LINK] & rst_branch_n[RST_CFG] & rst_branch_n[RST_OUT_LINK]) |-> !link_run);
 
@@ -634,16 +644,16 @@ module malatya_vpc #(
   // Each check names the port register instead of run, so that a hold one cycle late fails it. The lists hold
   // every core register, and scripts/check_stall_hold.py compares them with the registers of rtl/ and of the
   // synthesized netlist. Unpacked arrays are listed by element, because Verilator's $stable takes no unpacked array.
-  in_link_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_IN_LINK]) !u_stall.ready_q |=> $stable({
+  in_link_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_IN_LINK]) !u_stall.ready_q |=> cleared_between_edges || $stable({
     u_in_link.skid_rd, u_in_link.position_q, u_in_link.group_q, u_in_link.due_q, u_in_link.beat_valid,
     u_in_link.beat_cfg, u_in_link.beat_first, u_in_link.beat_data, u_in_link.beat_row, u_in_link.beat_col,
     u_in_link.beat_odd, u_in_link.beat_group}));
 
-  cfg_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_CFG]) !u_stall.ready_q |=> $stable({
+  cfg_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_CFG]) !u_stall.ready_q |=> cleared_between_edges || $stable({
     u_cfg.line_en_q, u_cfg.line_en_parity_q, u_cfg.floor_q, u_cfg.floor_parity_q, u_cfg.hold_q, u_cfg.hold_parity_q,
     u_cfg.work_mask_q, u_cfg.work_floor_q, u_cfg.error_group_q}));
 
-  recip_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_RECIP]) !u_stall.ready_q |=> $stable({
+  recip_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_RECIP]) !u_stall.ready_q |=> cleared_between_edges || $stable({
     u_recip.valid_q, u_recip.tag_q,
     u_recip.hr_q[0], u_recip.hr_q[1], u_recip.hr_q[2], u_recip.hr_q[3], u_recip.hr_q[4], u_recip.hr_q[5],
     u_recip.hr_q[6], u_recip.hr_q[7], u_recip.hi_q[0], u_recip.hi_q[1], u_recip.hi_q[2], u_recip.hi_q[3],
@@ -654,17 +664,17 @@ module malatya_vpc #(
     u_recip.p8_q}));
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer_holds
-    norm_buffer_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_NORM]) !u_stall.ready_q |=> $stable({
+    norm_buffer_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_NORM]) !u_stall.ready_q |=> cleared_between_edges || $stable({
       u_norm.g_buffer[b].row_q, u_norm.g_buffer[b].odd_q, u_norm.g_buffer[b].group_q, u_norm.g_buffer[b].mask_q,
       u_norm.g_buffer[b].cr_q, u_norm.g_buffer[b].ci_q, u_norm.g_buffer[b].p_q}));
 
     for (genvar c = 0; c < 16; c++) begin : g_word_holds
       norm_word_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_NORM]) !u_stall.ready_q |=>
-        $stable(u_norm.g_buffer[b].g_word[c].entry_q));
+        cleared_between_edges || $stable(u_norm.g_buffer[b].g_word[c].entry_q));
     end
   end
 
-  norm_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_NORM]) !u_stall.ready_q |=> $stable({
+  norm_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_NORM]) !u_stall.ready_q |=> cleared_between_edges || $stable({
     u_norm.full_q, u_norm.coef_valid_q, u_norm.fill_sel_q, u_norm.scan_sel_q,
     u_norm.scan_col_q, u_norm.slot_q, u_norm.s1_valid_q, u_norm.s1_hr_q, u_norm.s1_hi_q, u_norm.s1_cr_q,
     u_norm.s1_ci_q, u_norm.s1_tag_q, u_norm.s2_valid_q, u_norm.s2_rr_q, u_norm.s2_ii_q, u_norm.s2_ri_q,
@@ -672,7 +682,7 @@ module malatya_vpc #(
     u_norm.wr_valid_q, u_norm.wr_last_q, u_norm.wr_slot, u_norm.wr_row, u_norm.wr_col, u_norm.wr_data,
     u_norm.tone_done_q, u_norm.tone_slot, u_norm.tone_odd, u_norm.tone_group}));
 
-  array_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_ARRAY]) !u_stall.ready_q |=> $stable({
+  array_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_ARRAY]) !u_stall.ready_q |=> cleared_between_edges || $stable({
     u_array.wr_en_q, u_array.wr_addr_q, u_array.wr_data_q, u_array.done_q, u_array.done_slot_q, u_array.done_odd_q,
     u_array.done_group_q, u_array.full_q, u_array.slot_odd_q, u_array.slot_group_q[0], u_array.slot_group_q[1],
     u_array.active_q, u_array.slot_q, u_array.next_slot_q, u_array.next_bank_q, u_array.odd_q, u_array.bank_q,
@@ -684,7 +694,7 @@ module malatya_vpc #(
     u_array.step_bank_q, u_array.step_group_q, u_array.step_tone_last_q}));
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_holds
-    lane_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_LANE + l]) !u_stall.ready_q |=> $stable({
+    lane_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_LANE + l]) !u_stall.ready_q |=> cleared_between_edges || $stable({
       g_lane[l].u_lane.wr_en_q, g_lane[l].u_lane.wr_addr_q, g_lane[l].u_lane.wr_data_q, g_lane[l].u_lane.rd_valid_q,
       g_lane[l].u_lane.col_valid_q, g_lane[l].u_lane.rd_addr_q, g_lane[l].u_lane.op_valid_q,
       g_lane[l].u_lane.op_first_q, g_lane[l].u_lane.op_last_q, g_lane[l].u_lane.op_capture_q, g_lane[l].u_lane.row_q,
@@ -697,7 +707,7 @@ module malatya_vpc #(
       g_lane[l].u_lane.res_re_q, g_lane[l].u_lane.res_im_q, g_lane[l].u_lane.res_aij_q}));
   end
 
-  combine_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_COMBINE]) !u_stall.ready_q |=> $stable({
+  combine_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_COMBINE]) !u_stall.ready_q |=> cleared_between_edges || $stable({
     u_combine.sweep_q, u_combine.lane_q, u_combine.pick_valid_q, u_combine.pick_release_q, u_combine.pick_bank_q,
     u_combine.pick_addr_q, u_combine.pick_diag_q, u_combine.pick_re_q, u_combine.pick_im_q, u_combine.pick_aij_q,
     u_combine.release_bank_q, u_combine.release_group_q, u_combine.offset_valid_q, u_combine.offset_release_q,
@@ -707,7 +717,7 @@ module malatya_vpc #(
     u_combine.write_release_q, u_combine.write_bank_q, u_combine.write_addr_q, u_combine.write_data_q,
     u_combine.release_q}));
 
-  out_link_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_OUT_LINK]) !u_stall.ready_q |=> $stable({
+  out_link_holds: assert property (@(posedge clk) disable iff ($isunknown({u_reset_sync.core_q, u_reset_sync.link_q}) || !rst_branch_n[RST_OUT_LINK]) !u_stall.ready_q |=> cleared_between_edges || $stable({
     u_out_link.write_en_q, u_out_link.write_bank_q, u_out_link.write_addr_q, u_out_link.write_data_q,
     u_out_link.release_q, u_out_link.release_bank_q, u_out_link.release_group_q, u_out_link.stream_active,
     u_out_link.stream_bank, u_out_link.stream_addr, u_out_link.stream_group, u_out_link.wait_valid,

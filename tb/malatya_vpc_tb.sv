@@ -97,6 +97,7 @@ module malatya_vpc_tb;
   bit    reset_run;
   bit    bist_run;
   bit    gates_open;                      // test_mode held high, every clock gate open
+  bit    clock_stop;                      // the clock stays low after its next falling edge
   string gates;
   bit    finished;
   bit    power_on;                        // link partners idle through both power-on pulses
@@ -184,7 +185,9 @@ module malatya_vpc_tb;
     end
     forever begin
       #(period_ns * 0.5 * 1ns);
-      clk = ~clk;
+      if (!clock_stop || clk) begin
+        clk = ~clk;
+      end
     end
   end
 
@@ -657,15 +660,16 @@ module malatya_vpc_tb;
   end
 
   always @(in_ready or out_valid or out_first or out_last or out_data or out_group or cfg_err) begin
-    if (link_timing && !gates_open && $realtime != edge_time) begin
+    if (link_timing && !test_mode && $realtime != edge_time) begin
       fail($sformatf("link output changed %0.3f ns after the rising edge: in_ready %0b out_valid %0b out_first %0b out_last %0b out_group %03h out_data %08h cfg_err %0b",
                      to_ns($realtime - edge_time), in_ready, out_valid, out_first, out_last, out_group, out_data, cfg_err));
     end
   end
 
-  // In test mode rst_n clears the link outputs at once, between edges.
+  // In test mode rst_n clears the link outputs at once, between edges, and ends a wait on out_ready.
   always @(negedge rst_n) begin
-    if (link_timing && gates_open) begin
+    if (link_timing && test_mode) begin
+      hold_check = 1'b0;
       #(period_ns * 0.1 * 1ns);
       if (in_ready || out_valid || cfg_err) begin
         fail($sformatf("in_ready %0b out_valid %0b cfg_err %0b after rst_n fell in test mode", in_ready, out_valid,
@@ -798,6 +802,76 @@ module malatya_vpc_tb;
     source_quiet = 1'b1;
     apply_reset(7);
     source_quiet = 1'b0;
+
+    stopped_reset(1, 2);
+    stopped_reset(2, 5);
+    stopped_reset(3, 3);
+  endtask
+
+  // RESETS IN TEST MODE WITH THE CLOCK STOPPED
+  // Each comes while groups stream on both links. The clock stops low after a rising edge; test mode is
+  // entered and rst_n falls between edges, which clears the block at once, and test mode ends before the
+  // clock runs again. The clock then gives `edges` edges with rst_n low, the reset in mission mode that the
+  // interface asks for after test mode. Form 1 keeps rst_n low from test mode on. In form 2 rst_n rises in
+  // test mode and falls again in mission mode. In form 3 the engine stalls before the stop, and the clock
+  // gives one edge in test mode after the release before rst_n falls again, so that the stall checks of the
+  // top compare that edge with the last one in mission mode.
+  task automatic stopped_reset(int form, int edges);
+    int limit;
+
+    limit = 0;
+    while (groups_since_reset < 1 || !out_open || open_count < 100 || source_index >= stream_lines ||
+           (!stream[source_index].cfg && stream[source_index].first)) begin
+      wait_cycles(1);
+      limit++;
+      if (limit > 20000 || source_index >= stream_lines) begin
+        fail($sformatf("reset %0d in test mode with the clock stopped could not be placed", form));
+        finish_run();
+      end
+    end
+    if (form == 3) begin
+      sink_level = 1'b0;
+      wait_cycles(3);
+    end
+    $display("INFO %s: reset %0d in test mode with the clock stopped at output beat %0d of group %03h, input beat %0d, then %0d edges with rst_n low",
+             run_name, form, open_count, open_group, source_index, edges);
+
+    @(posedge clk);
+    clock_stop = 1'b1;
+    @(negedge clk);
+    #(period_ns * 0.5 * 1ns);
+    test_mode = 1'b1;
+    #(period_ns * 0.5 * 1ns);
+    rst_n = 1'b0;
+    #(period_ns * 0.5 * 1ns);
+    if (form == 2) begin
+      rst_n = 1'b1;
+      #(period_ns * 0.5 * 1ns);
+    end
+    if (form == 3) begin
+      rst_n = 1'b1;
+      sink_level = 1'b1;
+      #(period_ns * 0.5 * 1ns);
+      clock_stop = 1'b0;
+      @(posedge clk);
+      clock_stop = 1'b1;
+      @(negedge clk);
+      #(period_ns * 0.5 * 1ns);
+      rst_n = 1'b0;
+      #(period_ns * 0.5 * 1ns);
+    end
+    test_mode = 1'b0;
+    #(period_ns * 0.5 * 1ns);
+    rst_n = 1'b0;
+    #(period_ns * 0.5 * 1ns);
+    clock_stop = 1'b0;
+    repeat (edges) begin
+      @(posedge clk);
+    end
+    #(period_ns * 0.25 * 1ns);
+    rst_n = 1'b1;
+    // until the monitor has seen the core cleared
+    wait_cycles(4);
   endtask
 
   // BIST

@@ -184,7 +184,7 @@ Once ``out_valid`` is high, the beat stays on the east port unchanged until it t
 Reset
 =====
 
-``rst_n`` is sampled on rising edges of ``clk``, and every output changes only on a rising edge, a reset included. With ``rst_n`` first sampled low at edge k, both links transfer as usual at edges up to k+2, and ``in_ready``, ``out_valid``, ``out_first``, ``out_last``, ``out_data``, ``out_group`` and ``cfg_err`` are low after edge k+2 until the release. The engine is cleared after edge k+2, so beats that transferred up to that edge belong to groups that are lost. ``rst_n`` must be low at two edges in a row to reset the block for certain. Counting the first edge at which ``rst_n`` is sampled high as edge 1, the block leaves reset at edge 4. ``bist_en`` is first sampled at edge 5, so a BIST entry counts from there, and ``in_ready`` rises after edge 6 at the earliest. With the clock stopped ``rst_n`` has no effect in mission mode, so at power-up ``clk`` must run while ``rst_n`` is low, and the outputs are unknown until the third edge with ``rst_n`` low. A reset ends a BIST session: ``bist_en`` must be low while ``rst_n`` is low, and BIST is entered again after the release as after any exit. With ``test_mode`` = 1, ``rst_n`` clears every register at once and the release takes effect at the next edge. After test mode the block must be reset in mission mode before use.
+``rst_n`` is sampled on rising edges of ``clk``, and every output but ``bist_rdata`` changes only on a rising edge, a reset included. With ``rst_n`` first sampled low at edge k, both links transfer as usual at edges up to k+2, and ``in_ready``, ``out_valid``, ``out_first``, ``out_last``, ``out_data``, ``out_group`` and ``cfg_err`` are low after edge k+2 until the release. The engine is cleared after edge k+2, so beats that transferred up to that edge belong to groups that are lost. ``bist_rdata`` is cleared after edge k+2 on a path that is not timed, so it must not be sampled while a reset is under way. ``rst_n`` must be low at two edges in a row to reset the block for certain. Counting the first edge at which ``rst_n`` is sampled high as edge 1, the block leaves reset at edge 4. ``bist_en`` is first sampled at edge 5, so a BIST entry counts from there, and ``in_ready`` rises after edge 6 at the earliest. With the clock stopped ``rst_n`` has no effect in mission mode, so at power-up ``clk`` must run while ``rst_n`` is low, and the outputs are unknown until the third edge with ``rst_n`` low. A reset ends a BIST session: ``bist_en`` must be low while ``rst_n`` is low, and BIST is entered again after the release as after any exit. With ``test_mode`` = 1, ``rst_n`` clears every register at once and the release takes effect at the next edge. After test mode the block must be reset in mission mode before use.
 
 Input beats
 ===========
@@ -264,7 +264,7 @@ The stored parity is ``in_data[16]`` XOR the XOR of the value bits that the regi
 
 At each group start all three registers are checked. With all correct and HOLD = 0, the group uses LINE_EN and POWER_FLOOR, and they become the working set. With all correct and HOLD = 1, the group uses the working set. With any register wrong, that group alone uses the reset values 0xFFFF and 0x0040 in every row whatever HOLD says, the working set is not changed, and ``cfg_err`` is high for one cycle. A wrong register stays wrong until it is rewritten. A reset restores every register and the working set to the reset values.
 
-For a group's ``in_first`` beat transferred at edge n, ``cfg_err`` is high in the cycle after edge n+2 at the earliest. Each cycle in which ``out_ready`` holds the engine delays it by one, and so does each cycle in which the front end is still scaling the previous group's last rows and holds the beat. The front end held it for at most 7 cycles (``cfg_err`` after edge n+9) in the testbench's runs that send groups, the stall run with seeds 1 to 20 included, and for 4 with groups back to back at full rate (runs/release22_documents.rst). The number of cycles in which ``cfg_err`` is high equals the number of group starts that found a wrong register. A reset drops a pulse that has not yet appeared.
+For a group's ``in_first`` beat transferred at edge n, ``cfg_err`` is high in the cycle after edge n+2 at the earliest. Each cycle in which ``out_ready`` holds the engine delays it by one. The front end also holds the beat while it is still scaling the previous group's last rows, for a number of cycles that is not bounded here. The number of cycles in which ``cfg_err`` is high equals the number of group starts that found a wrong register. A reset drops a pulse that has not yet appeared.
 
 BIST
 ====

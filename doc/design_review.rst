@@ -209,7 +209,7 @@ The last column names the run that covers each row. Layout rows name the run tha
      - low
      - The hubs' registers had no reset and relied on clock edges in reset. A reset in test mode can come with no clock edge, after which the BIST gates stay closed, so the hubs keep scan data and the wrappers take one cycle of stale select and write at the next BIST entry.
      - The hubs' select, read and write bits take the BIST branch's reset. (``vpc_bist``'s read tracking already had one, which the plan did not say.)
-     - Bench runs bist and reset (so_b2). A reset in test mode with no clock edge is not simulated
+     - Bench runs bist and reset (so_b2). Run reset has three resets in test mode with no clock edge (so_release221), but no BIST entry follows one, so the hubs' state at that entry is not simulated
    * - R40
      - low
      - The plan said that only the ``bist_en`` register and its count stay on the free clock (the link side does too), that the BIST protocol asks each read to complete before the next access (it does not), that a read before the exit reaches the joins by edge 6 (edge 4), that no register's contents change (``prod_col_q`` now holds the last captured word), and left the number of buffer gates and the release of the document unclear.

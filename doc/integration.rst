@@ -4,6 +4,11 @@ malatya-vpc integration notes
 
 ``malatya_vpc`` is one flat hard block in IHP SG13G2, with one clock and one reset. It sits between the estimation memory, whose link enters on the west edge, and the precoder, whose coefficient store takes the output link on the east edge. Its ports and their rules are specified in doc/interface.rst, and its function, floorplan and clocking in doc/plan.rst. Every figure below names the run that made it (runs/table.rst). The figures come from the layout of release 2.2 (commit 1f42b92, run so_release22) unless they name an earlier release.
 
+Release 2.2.1
+=============
+
+Release 2.2.1 is release 2.2's netlist and layout, with the same hand-off DEF and views (so_release221). Only checks at the top of the RTL changed, which synthesis ignores: in release 2.2's RTL the link-hold checks stop a simulation at the first edge in mission mode after a reset in test mode with no clock edge. Simulations of the chip that run the block's RTL take release 2.2.1's ``rtl/malatya_vpc.sv``.
+
 Release 2.2
 ===========
 

@@ -626,3 +626,23 @@ One row a run that decided something. layout.png beside this table is the pictur
      - 0
      - 1.487
      - signoff_release22.rst (13 passed, 0 failed, 14 min 7 s)
+   * - pr32_old, pr32_new, pr32_sync_only, pr32_no_stall_excuse, pr32_no_test_excuse, pr32_lanes4, pr32_probe_exit
+     - 6d7fe78 / 24c2b0c, scratch copies
+     - bench runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - release221.rst (old RTL fails the new run reset, 24c2b0c passes, each excuse and the late hold needed)
+   * - so_release221
+     - 24c2b0c
+     - release sign-off from an empty build
+     - +0.207 (sign-off)
+     - 0
+     - +0.075
+     - none
+     - 0
+     - 1.487
+     - release221.rst (SIGNOFF PASS, 31 checks, every own check, 2,108 s, release 2.2's DEF)

@@ -4,7 +4,9 @@ malatya-vpc is the precoder coefficient engine of a 16-line VDSL2 vectoring proc
 
 ![Hand-off layout of release 2.2: macro rows, logic bands, TopMetal1 straps, the 120 spare clusters, pin sides](runs/layout.png)
 
-**Status: release 2.2, signed off.** Release 2.2 is a new layout on release 2.1's outline, pins, clock and spare clusters with three repairs at the ports (doc/plan.rst; runs/release22_repairs.rst). A group start that finds a wrong configuration register now gives that group the reset values, as the VDSL2 vectoring requirements state (Configuration). A BIST strobe sampled while `bist_en` is low does nothing (BIST). The reset is sampled by the synchronizer in mission mode and a link hold clears the link port registers one edge before the core's reset, so no link output changes between clock edges and no transfer is taken by logic in reset (Reset). The RTL is frozen at a572b4e. `make signoff SIGNOFF_ARGS=--release` in a fresh clone of commit 1f42b92 with an empty build folder ended `SIGNOFF PASS malatya_vpc: 31 passed` with every own check passing (run so_release22, runs/signoff_release22.rst). The figures below come from that commit; later commits change only documents and records.
+**Status: release 2.2.1, signed off.** Release 2.2.1 is release 2.2's netlist and layout with mended checks at the top of the RTL: a check that compares two clock edges skips a pair with a reset in test mode between them, so that a reset in test mode with the clock stopped no longer stops a simulation of the RTL, and bench run reset makes three such resets (doc/plan.rst, Reset and Verification; runs/release221.rst). `make signoff SIGNOFF_ARGS=--release` in a fresh clone of commit 24c2b0c with an empty build folder ended `SIGNOFF PASS malatya_vpc: 31 passed` with every own check passing, and gave release 2.2's hand-off DEF (run so_release221, runs/signoff_release221_excerpt.txt). The RTL is frozen at 24c2b0c. The figures below come from that commit; later commits change only documents and records.
+
+Release 2.2 is a new layout on release 2.1's outline, pins, clock and spare clusters with three repairs at the ports (doc/plan.rst; runs/release22_repairs.rst). A group start that finds a wrong configuration register now gives that group the reset values, as the VDSL2 vectoring requirements state (Configuration). A BIST strobe sampled while `bist_en` is low does nothing (BIST). The reset is sampled by the synchronizer in mission mode and a link hold clears the link port registers one edge before the core's reset, so no link output changes between clock edges and no transfer is taken by logic in reset (Reset). `make signoff SIGNOFF_ARGS=--release` in a fresh clone of commit 1f42b92 ended `SIGNOFF PASS malatya_vpc: 31 passed` with every own check passing (run so_release22, runs/signoff_release22.rst).
 
 | Release | Commit | Rebuild in a fresh clone | Sign-off configuration | Run |
 |---|---|---|---|---|
@@ -13,14 +15,15 @@ malatya-vpc is the precoder coefficient engine of a 16-line VDSL2 vectoring proc
 | 2.0 | 80e2d88 | `make signoff SIGNOFF_ARGS=--release` (62 minutes, so_release20b) | signoff/malatya_vpc.toml | so_release20b |
 | 2.1 | 40a3ba0 | `make signoff SIGNOFF_ARGS=--release` (31 minutes, so_release21) | signoff/malatya_vpc.toml | so_release21 |
 | 2.2 | 1f42b92 | `make signoff SIGNOFF_ARGS=--release` (35 minutes, so_release22) | signoff/malatya_vpc.toml | so_release22 |
+| 2.2.1 | 24c2b0c | `make signoff SIGNOFF_ARGS=--release` (35 minutes, so_release221) | signoff/malatya_vpc.toml | so_release221 |
 
-Releases 1.0 to 2.1 are rebuilt from their own commits. Their record check compares with the baseline of their own time: release 2.2's run renewed runs/signoff.csv (so_rec22). Release 2.2 was laid out anew rather than as a metal-only change, since its repairs need about 90 cells at the link ports and in `vpc_cfg`, more than the spare clusters within reach hold (doc/plan.rst, Spare cells and metal-only changes). The ECO plan and stage scripts of release 1.1 (flow/eco_cone.py, flow/eco_apply.tcl) stay in the tree for a later ECO; they run at release 1.1's commit (c8786b2), not in the build or CI.
+Releases 1.0 to 2.2 are rebuilt from their own commits. Their record check compares with the baseline of their own time: release 2.2's run renewed runs/signoff.csv (so_rec22), against which release 2.2.1 passed. Release 2.2 was laid out anew rather than as a metal-only change, since its repairs need about 90 cells at the link ports and in `vpc_cfg`, more than the spare clusters within reach hold (doc/plan.rst, Spare cells and metal-only changes). The ECO plan and stage scripts of release 1.1 (flow/eco_cone.py, flow/eco_apply.tcl) stay in the tree for a later ECO; they run at release 1.1's commit (c8786b2), not in the build or CI.
 
 ## Targets and results
 
-Figures come from so_release22 unless the row names another run. The record check compared them with the baseline that so_rec22 renewed on the same layout (runs/signoff.csv). The release run's hand-off DEF (SHA-256 bd2d779e...) equals that of fl22_1, on which the kit's extra DRC rules ran (so_drc_extra22).
+Figures come from so_release221 unless the row names another run. Its hand-off DEF (SHA-256 bd2d779e...) equals that of so_release22 and fl22_1, on which the kit's extra DRC rules ran (so_drc_extra22), and 91 of the 92 figures of sign-off's report equal so_release22's; the other is the time of the RTL check's simulation (runs/release221.rst). The record check compared them with the baseline that so_rec22 renewed on the same layout (runs/signoff.csv).
 
-| Target | Specification | Release 2.2 | Release 2.1 (so_release21) |
+| Target | Specification | Release 2.2.1 | Release 2.1 (so_release21) |
 |---|---|---|---|
 | Power over the busy window, typical corner | at most 139.0 mW (goal) | 131.88 mW | 135.31 mW |
 | Idle standard-cell power | at most 15% of the sustained workload's | 6.22% (5.950 of 95.664 mW): clock tree 3.812, 364 registers on the free clock 2.118, behind the gates 0.000, leakage 0.019 mW; SRAM standby 0.002 mW apart | 6.03% |
@@ -74,6 +77,11 @@ In release 2.0 the BIST gates saved 9.13 mW, the row buffer gates 6.39 mW and th
 
 ## Closed and open
 
+Closed in release 2.2.1:
+
+- A check of the top that compares two clock edges, the link-hold checks and the stall checks, skips a pair with a reset in test mode between them or whose earlier edge is in test mode. A reset in test mode with the clock stopped, followed by a reset in mission mode, no longer stops a simulation of the RTL, and the checks still fail on a hold that comes late in mission mode. Bench run reset makes three such resets while both links stream (runs/release221.rst).
+- The interface states that `bist_rdata` is the one output that a reset in mission mode changes between edges, and no longer gives a measured figure as the front end's part of `cfg_err`'s delay, which is not bounded.
+
 Closed in release 2.2:
 
 - A group start that finds a wrong configuration register gives that group alone the reset values and leaves the working set as it was, as the VDSL2 vectoring requirements (Function) state. The reference model, its self-test, the cases and the specification follow (design review R57).
@@ -86,10 +94,10 @@ Open, and not checked:
 
 - At power-up the clock must run while `rst_n` is low: with the clock stopped the block is not reset, and its link outputs are unknown until the third edge with `rst_n` low. No asynchronous path for a reset with the clock stopped is kept, because it would let link outputs change between edges (doc/plan.rst, Reset).
 - `bist_rdata` is still cleared between edges by a reset; a reset ends a BIST session (R63). The BIST select, address and data registers still load while `bist_en` is low, which opens one macro's BIST gate for a cycle at the next entry with no access.
-- No bench case resets the block during a stall, during BIST or next to an erroneous group start, and none leaves test mode with `rst_n` high (R64 to R66, R70). The controller of `rst_n` must restart the source's configuration after a reset, since nothing at the ports shows one (R68).
-- The bound that the interface gives for `cfg_err`'s delay by the front end (7 cycles) is the most that the bench's runs showed, not a proved bound.
+- No bench case resets the block during a stall in mission mode, during BIST or next to an erroneous group start, and none leaves test mode with `rst_n` high and lets the clock run before the reset in mission mode (R64 to R66, R70); a scratch run of one such order passed (runs/release221.rst). The controller of `rst_n` must restart the source's configuration after a reset, since nothing at the ports shows one (R68).
+- The front end's part of `cfg_err`'s delay is not bounded in the specification; the earliest edge is.
 - The spares entered in the floorplan after a trial of the sign-off checks that could object; the way through synthesis was not tried. A used spare flop is outside the scan chains, and the floorplan check does not name its RTL register (R51). Release 2.2's repairs were laid out anew, so no fix has yet used the spares.
-- The BIST gates do not follow the stall rule: their exit count of seven edges can overlap the first traffic after BIST (R38). A reset in test mode with no clock edge is reasoned about (R39) but not simulated.
+- The BIST gates do not follow the stall rule: their exit count of seven edges can overlap the first traffic after BIST (R38). Bench run reset makes resets in test mode with no clock edge, but no BIST entry follows one, so the hubs' state at that entry (R39) is reasoned about, not simulated.
 - Metal density (the block carries no fill, and sign-off's DRC leaves density out), the inside of the SRAM macros in DRC and LVS, gate-level simulation with delays, and scan capture as a timed mode. The equivalence proof holds `scan_en` at 0.
 - The antenna figures of the LEF beyond gate and diode areas are the layout tool's own and were not compared with the layout.
 - `make layout-picture` needs ImageMagick's `convert`, which CI does not use, and flow/layout_picture.tcl relies on variable names inside flow/picture.tcl.
@@ -131,4 +139,4 @@ The tools needed are the installed synthesis, place-and-route, simulation and eq
 | tools/ | Everything specific to the installed tools |
 | scripts/ | Own checks and the CI driver |
 | signoff/ | Sign-off configuration, the specification's limits and the list of open items (pending) |
-| views/ | Committed LEF abstract and Liberty models of release 2.2, generated by `make views`, and release 2.0's abstract, which the pins follow |
+| views/ | Committed LEF abstract and Liberty models of releases 2.2 and 2.2.1, generated by `make views`, and release 2.0's abstract, which the pins follow |

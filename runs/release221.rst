@@ -64,3 +64,8 @@ so_release221: ``make signoff SIGNOFF_ARGS=--release THREADS=8`` in a fresh clon
 
 The hand-off DEF is bd2d779e..., that of so_release22 and fl22_1. Of the 92 figures in sign-off's report, 91 equal so_release22's; the other is the time of the RTL check's simulation. Coverage (1,101 of 1,117 lines, 609 of 619 branches), mutants (28 of 30 and 18 of 20, the same four survivors), equivalence (8,866 registers to synthesis; to the RTL 7,689 next states and 64 random runs) and every timing, power and IR figure are those of so_release22 (runs/signoff_release22.rst).
 
+
+CI dry run
+----------
+
+``.ci/run`` on commit a1db777 in a fresh clone with an empty build folder, an empty HOME and no other environment than the search path and the kit and flow roots, on an otherwise idle machine: 13 passed, 0 failed, in 15 minutes 32 seconds (932 s), with the same hand-off DEF. Steps: place 62 s, flow 445 s, function 223 s, early 135 s, equiv 56 s, layout-timing 319 s, layout 425 s. The later commits change only records.

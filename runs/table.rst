@@ -646,3 +646,13 @@ One row a run that decided something. layout.png beside this table is the pictur
      - 0
      - 1.487
      - release221.rst (SIGNOFF PASS, 31 checks, every own check, 2,108 s, release 2.2's DEF)
+   * - CI dry run, commit a1db777 (idle machine)
+     - 24c2b0c / a1db777
+     - route, equivalence, layout sign-off
+     - +0.207 (sign-off)
+     - 0
+     - +0.075
+     - none
+     - 0
+     - 1.487
+     - release221.rst (13 passed, 0 failed, 15 min 32 s)

@@ -45,7 +45,7 @@ Figures come from so_release221 unless the row names another run. Its hand-off D
 | Spare cells | about 1% of the synthesized cells, at most 2% of the placed cell area, every logic cell within 200 um of a spare flop | 120 clusters, 960 spare cells and 360 ties; 15,019 um2, 1.01% of the placed cell area; farthest logic cell 176 um from a spare flop | 1.00%, 176 um |
 | Abstract | release 2.0's outline, pins, pin order and supply pins | equal; the antenna figures of 193 pins differ | equal; 195 pins differ |
 | Clock | mean register arrival, port registers near it | mean 2.543 ns at slow, 1.115 ns at fast, port registers within 0.165 ns; the models' late arrival at their reference register 2.671 ns at slow | 2.660 ns, 1.178 ns; 2.793 ns |
-| CI | within 30 minutes on an idle machine | 14 min 7 s in a dry run of commit cd1dadb from a fresh clone with an empty HOME (13 passed, 0 failed, same hand-off DEF) | 14 min 10 s |
+| CI | within 30 minutes on an idle machine | 15 min 32 s in a dry run of commit a1db777 from a fresh clone with an empty HOME (13 passed, 0 failed, same hand-off DEF) | 14 min 10 s |
 
 The own checks of `make signoff` cover what sign-off does not measure: the floorplan and scan targets with the spare cells, the four-state reset (link outputs known from the third edge of a power-up reset), scan shift through every chain, the idle power ratio, the power breakdown, the stall hold and late-hold checks, the stall timing, which judges its own slacks, and the abstract against release 2.0's.
 
